@@ -1,0 +1,596 @@
+===============================================
+Pumlumon-MTU memory-access trace unit
+===============================================
+
+1. Design
+=========
+
+Pumlumon-MTU observes the memory instructions of four GPU processing
+clusters, codes the lane addresses of each instruction as a compact record,
+and streams the records out on a 256-bit AXI4-Stream trace port. A GPU debug
+fabric holds two units on one configuration ring, and each unit serves four
+clusters. The unit stays powered for in-field debug and is signed off at the
+seven-year service grade.
+
+The unit is built as two levels on ASAP7. The slice partition ``mtu_slice``
+is hardened once and placed four times. The top level ``mtu_top`` holds the
+four slices, the packing tree, the drain buffer, the paced drain, the AXI4-Stream
+port and the hub of the configuration ring.
+
+The three clocks below are asynchronous to each other.
+
+=========  ============  ==========  =========  ==============================================
+Clock      Port          Frequency   Period     Contents
+=========  ============  ==========  =========  ==============================================
+core       ``core_clk``  1.35 GHz    740.7 ps   slices, packing tree, drain buffer write side
+trace      ``trace_clk`` 1.0 GHz     1000 ps    drain buffer read side, pacer, AXI4-Stream port
+ring       ``ring_clk``  200 MHz     5000 ps    ring transport in the hub and in every slice
+=========  ============  ==========  =========  ==============================================
+
+Two modes are signed off. In ``func`` the clocks run as above. In ``shift``
+every clock port carries a 100 MHz scan clock, ``scan_en`` is 1 and the resets
+are inactive.
+
+Trace data crosses between clocks only through the two-clock drain buffer.
+Configuration accesses cross by a four-phase handshake, and pointers and
+resets by two-flop synchronizers.
+
+2. Classification
+=================
+
+2.1 Observation
+---------------
+
+Each slice accepts one warp memory instruction per core cycle from a
+valid-only port and never stalls the cluster. An instruction is taken when
+``obs_valid`` is 1, ``obs_mask`` is not zero, the slice's ``enable`` bit is 1
+and the core domain is out of reset. Any other cycle is ignored and counted
+nowhere.
+
+The opcode ``obs_op`` is coded as follows.
+
+========  ===========  ==============================================
+Bits      Field        Values
+========  ===========  ==============================================
+1:0       size code    access size z = 1, 2, 4 or 8 bytes (z = 2^code)
+3:2       kind         0 load, 1 store, 2 atomic, 3 reduction
+========  ===========  ==============================================
+
+Lane i's address is ``obs_addr[48i+47:48i]``. The active lanes are those whose
+mask bit is 1, taken in lane order as lanes i(0) < i(1) < ... < i(n-1), where n
+is the number of active lanes. The base b is the address of lane i(0). The
+offset of the k-th active lane is o(k) = a(i(k)) - b, modulo 2^48.
+
+2.2 Forms
+---------
+
+The classifier handles 32 lanes a cycle (the sizing parameter L = 32, set in
+section 12) and gives each instruction one of three forms. Every form decodes
+back to the exact address of every active lane.
+
+The stride form is chosen when n = 1, or when the stride s = o(1) lies in the
+signed 16-bit range and o(k) = k * s, modulo 2^48, for every k from 2 to n-1.
+
+The bitmap form is chosen when the stride form is not, and every o(k) with
+k >= 1 is a multiple of z, is below 64 * z, and is larger than o(k-1) (all
+offsets read as unsigned, o(0) = 0). The bitmap holds bit j = o(k) / z for
+every k, so bit 0 is always set and the k-th set bit belongs to the k-th
+active lane.
+
+Otherwise the record is raw and carries o(1) to o(n-1) in full.
+
+2.3 Base and stride reference
+-----------------------------
+
+Each slice keeps, for each of its 512 warps, the base and stride of the
+warp's last admitted record and a valid bit. A warp whose valid bit is 0 has
+the reference base 0 and the reference stride 0. The record codes the base as
+the signed delta d = b - (reference base), modulo 2^48, in the shortest of 8,
+16, 32 or 48 bits that holds it as a two's complement number. A stride-form
+record with n >= 2 carries its stride unless it equals the reference stride.
+
+An admitted record writes its own b as the warp's base, sets the valid bit,
+and writes s as the warp's stride when it has the stride form with n >= 2.
+Otherwise the stride keeps its reference value.
+
+3. Record format
+================
+
+Records are bit strings sent least significant bit first. The header is 50
+bits long and the fields below follow it without gaps.
+
+=========  ===================  ===============================================================
+Bits       Field                Meaning
+=========  ===================  ===============================================================
+1:0        form                 0 stride, 1 bitmap, 2 raw (3 is never sent)
+10:2       warp                 ``obs_warp``
+14:11      op                   ``obs_op``
+46:15      mask                 ``obs_mask``
+48:47      base length code     delta length Lb: 0 is 8, 1 is 16, 2 is 32, 3 is 48 bits
+49         stride present       1 when a 16-bit stride field follows (stride form only)
+50 on      base delta           Lb bits, low bits of d
+next       payload              stride form: 16-bit s when bit 49 is 1, else nothing;
+                                bitmap form: 64-bit bitmap; raw form: o(1) to o(n-1), 48 bits each
+=========  ===================  ===============================================================
+
+The record length is 50 + Lb + P, where P is the payload length. Stride
+records are 58 to 114 bits long, bitmap records 122 to 162 bits and raw
+records up to 50 + 48 + 31 * 48 = 1,586 bits. A decoder finds every length
+from the header.
+
+4. Slice
+========
+
+4.1 Pipeline
+------------
+
+The slice pipeline is listed below. Every stage is one core cycle, and every
+stage register from C1 to D4 carries the 1,536 lane bits, because any
+instruction may become raw.
+
+=======  ==============  ===================================================================
+Stage    Unit            Work
+=======  ==============  ===================================================================
+I0       intake          registers ``obs_*`` in flops next to the south pins
+C1       classifier      first active lane, base select (32:1 of 48 bits), rank of each lane
+C2       classifier      lane subtractors o = a - b, 32 x 48 bits
+C3       classifier      compaction of the offsets to rank order, bitmap window tests
+C4       classifier      stride comparators, bitmap, form select, record lengths
+D1       delta coder     admission, table read, warp compare against D2 and D3
+D2       delta coder     forward select of base, stride and valid behind the table's read data
+D3       delta coder     table write, base subtraction, length codes
+D4       delta coder     record assembly
+B        record buffer   eight record entries and one raw record slot
+P        packer          shifts records into the open chunk, writes full chunks
+Q        chunk queue     64 x 256-bit queue with a registered link output
+=======  ==============  ===================================================================
+
+4.2 Per-warp table and forwarding
+---------------------------------
+
+The table holds the 48-bit base and the 16-bit stride of each warp in four
+``fakeregfile_128x64`` macros, with bank = warp[1:0] and row = warp[8:2]. The
+valid bits are a 512-bit flop vector that the core reset and the restart
+clear.
+
+A record reads its row at the end of D1 and writes it at the end of D3. The
+records in D2 and D3 during a record's D1 cycle are the ones whose writes have
+not landed before its read, so the warp compare is made against those two in
+D1 and registered. In D2 the record takes the value of the younger matching
+record, else of the older one, else the macro's read data, and registers it.
+Back-to-back records of one warp therefore code against each other, and the
+macro's read-during-write result is never used.
+
+4.3 Admission and record buffer
+-------------------------------
+
+Admission in D1 is the only point at which a record is dropped in normal
+operation. The record buffer has eight entries, and one of them at a time can
+be the raw record slot, which holds a raw record of up to 1,586 bits. The
+slice counts the entries reserved, which are those held in the buffer and
+those admitted records still in D2 to D4.
+
+A record is admitted when fewer than eight entries are reserved, it is not
+raw or no raw record is reserved, and no restart is active. The chunk queue
+does not count towards admission, so that an admitted record is never lost
+for lack of space. A record that is not admitted is dropped whole, is counted
+as an admission drop, and leaves the table unchanged.
+
+The packer needs up to seven cycles for a raw record. At one instruction per
+cycle the slice's 256-bit output path carries about one raw record in every
+seven, so a raw record that meets another raw record still reserved is
+dropped. This is the raw-rate limit of the unit.
+
+4.4 Packer and chunk queue
+--------------------------
+
+The packer takes one record a cycle from the record buffer and writes up to
+256 bits of it into the open chunk. A record may end in a later chunk than it
+began. The slice's record stream is the concatenation of the valid bits of its
+chunks in the order sent, with chunk bit 0 first.
+
+A chunk is closed when it holds 256 bits, or when it holds fewer and no record
+bit has been added for ``flush_cycles`` core cycles (0 turns this off). A
+closed chunk is written into the chunk queue with its bit count. The packer
+stalls while the queue is full.
+
+The chunk queue holds 64 chunks of 256 bits in four ``fakeregfile_64x64``
+macros side by side, and their bit counts in flops.
+
+4.5 Chunk link
+--------------
+
+A chunk moves from a slice to the top in every core cycle in which
+``chunk_valid`` and ``chunk_ready`` are both 1. ``chunk_valid``,
+``chunk_data`` and ``chunk_bits`` (1 to 256) come from slice flops, and
+``chunk_ready`` and ``chunk_restart`` from top flops.
+
+While ``chunk_restart`` is 1 the slice empties D1 to D4, the record buffer,
+the packer, the chunk queue and its link register, and clears the table's
+valid bits. It holds ``chunk_valid`` at 0 and counts every record that
+reaches D1 as an admission drop. The classifier keeps running.
+
+5. Top
+======
+
+5.1 Packing tree
+----------------
+
+Leaf node A merges slices 0 and 2, and leaf node B merges slices 1 and 3. Each
+takes whole chunks by round robin. The root merges A and B by round robin and
+puts each chunk behind an 11-bit tag into its funnel. A chunk with its tag is
+at most 267 bits long.
+
+=====  ========  ============================================
+Bits   Field     Meaning
+=====  ========  ============================================
+1:0    slice     slice that sent the chunk
+10:2   bits      valid bits of the chunk that follows (1 to 256), 0 in a pad tag
+=====  ========  ============================================
+
+The root writes 256-bit words. Each word starts with a 10-bit header, and its
+246-bit payload carries tagged chunks densely, least significant bit first. A
+tag or a chunk may continue into the next word.
+
+=====  ==============  ======================================================================
+Bits   Field           Meaning
+=====  ==============  ======================================================================
+0      restart         1 in the first word after a reset or a restart
+1      close           1 when the word was closed by flush and padded
+9:2    first tag       payload bit at which the first tag that starts in the word begins,
+                       or 246 when no tag starts in it
+255:10 payload         tagged chunks
+=====  ==============  ======================================================================
+
+The funnel holds 512 bits. The root accepts a chunk while the funnel holds at
+most 245 bits, and writes a word whenever it holds 246 bits or more. The
+leftover after a write is at most 245 bits, and 245 + 267 = 512, so the tree
+never stops with data in it.
+
+A funnel that holds some bits but has taken no chunk for ``root_flush_cycles``
+core cycles (0 turns this off) is closed. Its word is padded with zeros and
+has the close flag. A decoder reading a close word skips the rest of the word
+after the last whole chunk, where it finds a pad tag or fewer than 11 bits.
+
+The tree never drops a chunk. The root writes at most one word per core cycle
+and stops while the drain buffer is full, and the slices' chunk queues then
+fill.
+
+5.2 Drain buffer
+----------------
+
+The drain buffer is a two-clock FIFO of 256 words of 256 bits in eight
+``fakeregfile_128x64`` macros, four wide and two deep. Its 9-bit pointers are
+Gray coded and cross through two-flop synchronizers. The buffer is full when
+the write pointer is 256 ahead of the synchronized read pointer.
+
+A reset of either domain flushes both sides. Each side leaves its own reset
+in a flush state with its pointer at zero and raises a flush request to the
+other side. The other side, on the synchronized request, sets its own pointer
+to zero and answers with an acknowledge, and the four phases of the handshake
+then complete. A side runs again only when its own request and its answers to
+the other side's requests have completed. This covers a reset of one cycle
+that the other side never samples.
+
+When the core side answers a request from the trace side, it restarts the
+slices and the tree (section 5.5). A flush caused by the core reset never
+withdraws a word that the AXI4-Stream port already presents.
+
+5.3 Paced drain
+---------------
+
+A token bucket limits the words that leave the drain buffer. The bucket is
+counted in 1/256 of a word. In each trace cycle it gains ``pace_rate`` units,
+up to ``pace_burst`` x 256, and a word can leave when it holds 256 units or
+more, which it then loses. A ``pace_rate`` of 0 turns pacing off. The bucket
+is full after the trace reset.
+
+5.4 AXI4-Stream port
+--------------------
+
+The port is a registered slice with a skid register, so ``trace_tdata``,
+``trace_tvalid`` and ``trace_tlast`` come from flops and ``trace_tready``
+goes into a flop. A word is transferred in each trace cycle in which
+``trace_tvalid`` and ``trace_tready`` are both 1, and a presented word stays
+unchanged until it is transferred. ``trace_tlast`` is 1 on the last word of
+each packet of ``packet_words`` words (0 turns packets off) and on every word
+whose close flag is set. A word with ``trace_tlast`` starts a new packet
+count.
+
+5.5 Restart
+-----------
+
+A restart empties the core side of the trace path. The top raises
+``chunk_restart`` to every slice for at least four core cycles, clears both
+leaf nodes, the chunk link registers and the root's funnel, and holds the
+drain-buffer write pointer at zero. The restart ends only when all of these
+are empty and the flush handshake has completed. The first word that the root
+then writes has the restart flag, and so does the first word after a core
+reset.
+
+On a restart flag the decoder drops any partial record of every slice and
+every per-warp base and stride. Records that were admitted and then discarded
+by a restart are the difference between a slice's admitted-record counter and
+the records delivered.
+
+6. Configuration ring
+=====================
+
+6.1 Flits
+---------
+
+The ring is valid-only and carries one 64-bit flit per ring cycle. Each
+transaction is a single request flit, which comes back as a single response
+flit.
+
+=======  =====================  ====================================================
+Bits     Field                  Meaning
+=======  =====================  ====================================================
+31:0     data                   write data, or read data in a response
+39:32    index                  register index
+42:40    node hop count         0 the hub, 1 to 4 slices 0 to 3
+46:43    unit hop count         units to pass on the outer ring
+48:47    status                 0 done, 1 target in reset, 2 no such register
+49       response               0 request, 1 response
+50       write                  1 write, 0 read
+63:51    tag                    returned unchanged
+=======  =====================  ====================================================
+
+The hub and the slice nodes forward every response unchanged. A request that
+reaches the hub on the outer ring with a unit hop count of 0 is taken off,
+and any other has its count decremented and is passed on. The hub carries out
+a request with a node hop count of 0 itself, and sends the others round the
+local loop hub, slice 0, slice 1, slice 2, slice 3, hub. Each slice node
+decrements the node hop count of a request, takes it off when the count
+reaches zero, and otherwise passes it on. A request that comes back to the
+hub on the local loop is answered with status 2.
+
+A node that takes a request answers it in the next idle slot of its output,
+with the response bit set and the status and read data filled in. The ring
+master keeps at most one transaction outstanding for each unit, so no node
+holds more than one flit.
+
+6.2 Register access
+-------------------
+
+Registers live in the domain that they control and reset with it. A ring
+access to a core or trace register crosses by a four-phase request and
+acknowledge handshake, and a counter read takes its snapshot in the target
+domain in the same way. While the target domain's reset, synchronized into
+the ring domain, is active, the node answers at once with status 1 and starts
+no handshake. A write to a read-only register or an access to an unused index
+is answered with status 2 and changes nothing. No register has a read side
+effect and every write is idempotent, so a handshake replayed after a reset
+of one side is harmless. Unused bits of a register read as 0 and ignore
+writes. Counters are 32 bits wide and wrap.
+
+The slice's registers are listed below.
+
+=====  ======================  ======  ======  =========  ===============================================
+Index  Name                    Domain  Access  Reset      Meaning
+=====  ======================  ======  ======  =========  ===============================================
+0x00   ``control``             core    RW      0x1        bit 0 ``enable``: take instructions
+0x01   ``flush_cycles``        core    RW      0x40       bits 15:0, chunk flush time in core cycles
+0x02   ``seen``                core    RO      0          instructions taken at the intake
+0x03   ``admitted``            core    RO      0          records admitted
+0x04   ``admission_drops``     core    RO      0          records dropped at admission
+=====  ======================  ======  ======  =========  ===============================================
+
+The hub's registers are listed below.
+
+=====  ======================  ======  ======  =========  ===============================================
+Index  Name                    Domain  Access  Reset      Meaning
+=====  ======================  ======  ======  =========  ===============================================
+0x00   ``root_flush_cycles``   core    RW      0x40       bits 15:0, word flush time in core cycles
+0x01   ``packet_words``        trace   RW      0x10       bits 15:0, words in a packet
+0x02   ``pace_rate``           trace   RW      0x0        bits 7:0, bucket units gained per trace cycle
+0x03   ``pace_burst``          trace   RW      0x10       bits 7:0, bucket depth in words (0 reads as 1)
+0x04   ``words_written``       core    RO      0          words written into the drain buffer
+0x05   ``words_sent``          trace   RO      0          words transferred on the trace port
+0x06   ``restarts``            core    RO      0          restarts requested by the trace side
+=====  ======================  ======  ======  =========  ===============================================
+
+7. Resets
+=========
+
+Each domain has its own active-low reset port. ``core_rst_n`` and
+``ring_rst_n`` are asserted asynchronously, and each level synchronizes them
+locally with two flops into a synchronous reset, because no ASAP7 scan flop
+has an asynchronous reset. ``trace_rst_n`` is the AXI4-Stream ARESETn. It is
+released synchronously to ``trace_clk`` and resets the port's flops at the
+first ``trace_clk`` edge at which it is low, so ``trace_tvalid`` is 0 through
+the reset. The rest of the trace domain takes it through a synchronizer. A
+reset must be held for at least two cycles of its own clock. The interfaces
+between the levels tolerate releases that differ by a cycle.
+
+The effect of each reset alone is listed below.
+
+=======  ==========================================================================================
+Reset    Effect
+=======  ==========================================================================================
+core     slices, tree and drain-buffer write side return to idle, the table is invalidated, the
+         observation ports ignore ``obs_valid``, and the drain buffer is flushed on both sides
+trace    pacer and AXI4-Stream port return to idle with ``trace_tvalid`` at 0, the drain buffer is
+         flushed on both sides, and the core side restarts
+ring     the ring transport returns to idle and drops any transaction in flight, and every
+         register keeps its value
+=======  ==========================================================================================
+
+No port accepts a transfer while the logic behind it is in reset.
+
+8. Memories
+===========
+
+All 40 macros are the kit's two-port register files, each with its own read
+and write clock, a one-cycle synchronous read, a per-bit write mask and
+typical-only timing (218 ps clock to output, 50 ps setup and hold). Each sits
+behind a wrapper of the project's own, with the project's own simulation
+model.
+
+==================  ======  ======================  =====  ===========  ======================================
+Use                 Level   Macro                   Count  Clocks       Organization
+==================  ======  ======================  =====  ===========  ======================================
+per-warp table      slice   ``fakeregfile_128x64``  4      core, core   bank warp[1:0], row warp[8:2]
+chunk queue         slice   ``fakeregfile_64x64``   4      core, core   four side by side, 64 x 256 bits
+drain buffer        top     ``fakeregfile_128x64``  8      core, trace  four wide, two deep, 256 x 256 bits
+==================  ======  ======================  =====  ===========  ======================================
+
+9. Interfaces
+=============
+
+9.1 Slice ports
+---------------
+
+The slice's ports are listed below. Every ``obs_`` and ``chunk_`` signal is in
+the core domain, and every ``ring_`` signal in the ring domain.
+
+===================  =========  =====  ===========  ========================================
+Port                 Width      Dir    Edge         Meaning
+===================  =========  =====  ===========  ========================================
+``core_clk``         1          in     north        core clock
+``ring_clk``         1          in     west         ring clock
+``core_rst_n``       1          in     west         core reset
+``ring_rst_n``       1          in     west         ring reset
+``obs_valid``        1          in     south        instruction valid
+``obs_mask``         32         in     south        active lanes
+``obs_warp``         9          in     south        warp ID
+``obs_op``           4          in     south        kind and access size
+``obs_addr``         1536       in     south        lane i at bits 48i+47:48i
+``chunk_valid``      1          out    north        chunk valid
+``chunk_data``       256        out    north        chunk bits
+``chunk_bits``       9          out    north        valid bits of the chunk
+``chunk_ready``      1          in     north        top takes the chunk
+``chunk_restart``    1          in     north        restart
+``ring_in_valid``    1          in     west         local ring in
+``ring_in_data``     64         in     west
+``ring_out_valid``   1          out    west         local ring out
+``ring_out_data``    64         out    west
+``scan_en``          1          in     west         scan shift enable
+``scan_in``          20         in     west         chains 0 to 18 core, 19 ring
+``scan_out``         20         out    west
+===================  =========  =====  ===========  ========================================
+
+The observation pins run along the south edge in lane order from west to
+east, with each lane's 48 address pins together.
+
+9.2 Top ports
+-------------
+
+The top's ports are listed below. Each slice's observation port appears as
+``obs0_`` to ``obs3_`` with the fields of section 9.1.
+
+=======================  =======  =====  =====  ==============================================
+Port                     Width    Dir    Edge   Meaning
+=======================  =======  =====  =====  ==============================================
+``core_clk``             1        in     west   core clock
+``trace_clk``            1        in     west   trace clock
+``ring_clk``             1        in     west   ring clock
+``core_rst_n``           1        in     west   core reset
+``trace_rst_n``          1        in     west   AXI4-Stream ARESETn
+``ring_rst_n``           1        in     west   ring reset
+``obs0_*``, ``obs1_*``   1582     in     south  observation of slices 0 and 1
+``obs2_*``, ``obs3_*``   1582     in     north  observation of slices 2 and 3
+``trace_tdata``          256      out    west   trace word
+``trace_tvalid``         1        out    west
+``trace_tlast``          1        out    west
+``trace_tready``         1        in     west
+``ring_in_valid``        1        in     west   outer ring in
+``ring_in_data``         64       in     west
+``ring_out_valid``       1        out    west   outer ring out
+``ring_out_data``        64       out    west
+``scan_en``              1        in     west   scan shift enable
+``scan_in``              85       in     west   slice k chains at 20k+19:20k, top chains 84:80
+``scan_out``             85       out    west
+=======================  =======  =====  =====  ==============================================
+
+The top's own scan chains are 80 to 82 in the core domain, 83 in the trace
+domain and 84 in the ring domain.
+
+9.3 Port budgets
+----------------
+
+The top's budgets are the specification's and count from the mean clock
+arrival at the registers: 405 ps on the observation inputs, 400 ps on the
+AXI4-Stream outputs, 450 ps on ``trace_tready`` and 2.5 ns on the ring each
+way. The slice's budgets are derived from them below.
+
+An observation input at the top leaves 740.7 - 405 - 22.2 (setup uncertainty)
+= 313.5 ps for the top's port buffer, the channel, the slice's intake flop
+setup and the clock skew. The top takes 60 ps for its port buffer and the
+channel, so the slice's own input delay on ``obs_*`` is 465 ps, and its intake
+flops stand within a few microns of the pins.
+
+The chunk link is registered on both sides, and the leaf nodes sit in the
+spine next to the slices' north edges. The slice's output delay on
+``chunk_valid``, ``chunk_data`` and ``chunk_bits``, and its input delay on
+``chunk_ready`` and ``chunk_restart``, is 400 ps each. That leaves each side
+about 318 ps for a flop, its buffers and the wire to the pin after uncertainty.
+The top times the link through the slice's own timing views.
+
+The slice's ring ports get 2.5 ns each way, as the top's do. The scan ports of
+both levels get 4 ns each way in the ``shift`` mode.
+
+10. Floorplan
+=============
+
+The slice is about 2:1 with its long edges horizontal. The observation pins
+run along the south edge in lane order, so that lane i's intake flops,
+subtractor and comparator form a column above its own pins. The compaction
+crossbar and form select occupy the middle band. The delta coder, its four
+table macros, the record buffer, the packer and the four chunk-queue macros
+occupy the north band, with the chunk link pins at the middle of the north
+edge. The ring node, registers and counters sit at the west end. Macros stay
+clear of the south pin band, face their pins to the logic that they serve, and
+are placed R0 or MY.
+
+The starting utilization is 58%, measured at the floorplan with the
+synthesized cells after the scan swap, the taps and the macros over the core.
+
+The top is about 2:1. A west column holds the eight drain-buffer macros in
+two columns of four, the drain, the pacer, the AXI4-Stream port flops and the
+ring hub, next to the west-edge ports. Slices 0 (west) and 1 (east) form the
+lower row in R0 with their observation ports south. Slices 2 (west) and 3
+(east) form the upper row in MX with their observation ports north. The spine
+between the rows holds leaf node A between slices 0 and 2, leaf node B
+between slices 1 and 3, and the root at its west end beside the drain buffer,
+so that trace data flows east to west. The channels between slices and
+between a slice and the die edge are plain, at most 10 um wide, and hold only
+port buffers and repeaters.
+
+11. Timing
+==========
+
+Sign-off uses the kit's SS, TT and FF corners with 5% OCV, early and late, on
+cells and nets. The grade script adds the end-of-life aging derate at SS,
+making the late derate 1.10 on data and clock paths there. Cells with only a
+typical view, the register files among them, take 10% instead of 5%, and 15%
+late at SS. Uncertainty is 3% of the period for setup and 10 ps for hold in
+every mode. Maximum transition is 70 ps on clock nets and 160 ps on data nets
+at every corner.
+
+Long paths are cut in the RTL, not by exceptions. Every crossing has a
+``set_max_delay`` of at most 0.74 ns with its hold check removed. No
+multicycle or false path is used inside one clock.
+
+12. Sizes
+=========
+
+The sizing parameter L, the lanes classified per cycle, is 32. Section 12 of
+the implementation record gives the cell counts of the first synthesis and
+the reason for the choice.
+
+13. Verification
+================
+
+The reference model is an untimed model of each slice's record stream. The
+self-checking testbenches decode the trace stream into the records of each
+slice and rebuild every lane address. Each decoded record must equal the next
+expected one, with gaps only where the counters read over the ring account for
+them exactly. For each slice, the instructions seen equal the records admitted
+plus the admission drops, and the records admitted equal the records
+delivered plus those discarded by restarts.
+
+The workload run of each level's testbench prints ``FIGURE
+classified_lanes_per_cycle X``, the lanes classified per core cycle for each
+slice, averaged over the slices at the top. It is 32 when every slice takes an
+instruction in every cycle.

@@ -1,0 +1,28 @@
+// ----------------------------------------------------------------------------
+// mtu_regfile_128x64.v  128 x 64 two-port register file wrapper
+// ----------------------------------------------------------------------------
+module mtu_regfile_128x64 (
+  input  wire        read_clk,
+  input  wire        read_enable,
+  input  wire [6:0]  read_address,
+  output wire [63:0] read_data,
+  input  wire        write_clk,
+  input  wire        write_enable,
+  input  wire [6:0]  write_address,
+  input  wire [63:0] write_data,
+  input  wire [63:0] write_mask
+);
+
+  fakeregfile_128x64 u_macro (
+    .rclk      (read_clk),
+    .ren_in    (read_enable),
+    .raddr_in  (read_address),
+    .rdata_out (read_data),
+    .wclk      (write_clk),
+    .wen_in    (write_enable),
+    .waddr_in  (write_address),
+    .wdata_in  (write_data),
+    .wmask_in  (write_mask)
+  );
+
+endmodule
