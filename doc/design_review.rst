@@ -1,0 +1,80 @@
+===============================================
+Pumlumon-MTU design review record
+===============================================
+
+1. Findings
+===========
+
+The plan was reviewed before design work against concrete cases worked
+through by hand. The table below keeps each fault that was shown, its
+severity, the fix that the specification now carries, and the testbench run
+or flow run that covers it. Testbench runs are named as ``level:run``.
+
+======  ========  =============================================================  ====================================================  ===============================================
+Id      Severity  Failing case                                                   Fix                                                   Covered by
+======  ========  =============================================================  ====================================================  ===============================================
+R1      serious   A tagged full chunk is 267 bits. After 23 full chunks the      Word header with restart, close and first-tag         ``mtu_top:full_chunks``
+                  root's leftover is 253 bits, and 253 + 267 exceeds 512, so     position, 246-bit payload, and a 512-bit funnel
+                  the tree stops.                                                that holds the largest leftover plus a tagged
+                                                                                 chunk (specification section 5.1).
+R2      serious   A trace reset discards words in mid-chunk, and a slice keeps   A trace reset restarts the core side. Slices, tree    ``mtu_top:trace_reset``, ``mtu_top:core_reset``
+                  a base that the decoder never saw, so later deltas decode      and funnel are emptied, and the next word carries
+                  wrongly.                                                       the restart flag (section 5.5).
+R3      serious   A ring reset between a header flit and its data flit leaves    Every transaction is one 64-bit flit (section 6.1).   ``mtu_slice:ring_reset``, ``mtu_top:ring_reset``
+                  the ring one flit out of step.
+R4      serious   A response split into two flits is interleaved with another    Single-flit transactions fill one idle slot each.     ``mtu_top:ring_nodes``
+                  unit's request.
+R5      serious   A ring access to a core register during a long core reset      The node answers at once with status 1 while the      ``mtu_slice:ring_access``, ``mtu_top:ring_nodes``
+                  blocks or lands in reset.                                      target's synchronized reset is active.
+R6      serious   A raw record blocks admission of the short records behind it   Record buffer of eight entries with one raw slot,     ``mtu_slice:raw_burst``
+                  while the chunk queue is empty.                                and admission on reserved entries (section 4.3).
+R7      serious   Misaligned or out-of-order lanes give a bitmap that decodes    Bitmap form only for aligned offsets that rise in     ``mtu_slice:forms``
+                  to addresses that were never accessed.                         lane order (section 2.2).
+R8      serious   A packet closed by flush has no mark on which                  Close flag in the word header, and ``trace_tlast``    ``mtu_top:flush_tlast``
+                  ``trace_tlast`` can rise.                                      on every close word.
+R9      serious   The stage registers carry 1,536 lane bits each, about 6,000    Size table rebuilt from the stage registers, and      first synthesis, recorded under runs/
+                  flops more than first planned.                                 the sizing parameter set from the first synthesis.
+R10     serious   58% utilization applied to the final area gives 48% at the     The 58% is measured at the floorplan on the           floorplan check in CI
+                  floorplan.                                                     synthesized cells after the scan swap, with taps
+                                                                                 and macros.
+R11     serious   A 0.12 mm2 top with single feed points reads about 1.8% of     Drop shared 0.5% to the slice and 1.5% to the top,    static IR drop at both levels (not run yet)
+                  drop against a share of 1.2%.                                  top fed over M9 patches of about 10 um.
+R12     minor     The forward select and the 48-bit subtraction behind the       The selected value is registered in D2 and the        placed timing of the slice
+                  register file's clock-to-output take about 737 ps.             subtraction is made in D3.
+R13     minor     ``trace_tvalid`` stays high for two or three cycles into a     ``trace_rst_n`` resets the port's flops at the        ``mtu_top:trace_reset``
+                  trace reset.                                                   first edge at which it is low.
+======  ========  =============================================================  ====================================================  ===============================================
+
+2. Second review
+================
+
+A second reading of the plan raised the cases below. Each held for the plan
+and is fixed in the specification.
+
+======  ========  =============================================================  ====================================================  ===============================================
+Id      Severity  Failing case                                                   Fix                                                   Covered by
+======  ========  =============================================================  ====================================================  ===============================================
+S1      serious   A restart empties only the buffer, packer and queue. A record  The restart empties D1 to D4, the record buffer,      ``mtu_slice:restart``, ``mtu_top:trace_reset``
+                  in D4 coded against a discarded record is delivered after      the packer, the queue, the link registers and both
+                  the restart flag, and old chunks in the leaf nodes follow      leaf nodes, admits nothing while it lasts, and ends
+                  the flag.                                                      only when all of them are empty (sections 4.5, 5.5).
+S2      serious   A second unit on the outer ring takes the first unit's         Response bit in the flit. Hubs and nodes take only    ``mtu_top:ring_nodes``
+                  response, whose unit hop count is 0, as a request.             requests and pass responses unchanged.
+S3      serious   Admission counts free chunk-queue space, so a raw record is    Admission counts the record buffer's entries alone    ``mtu_slice:raw_burst``,
+                  admitted when the record buffer cannot hold it.                (section 4.3).                                        ``mtu_slice:backpressure``
+S4      serious   A one-cycle core reset between two trace edges clears only     Each side leaves reset in a flush state and holds     ``mtu_top:short_reset``
+                  the write pointer, and stale words are sent.                   its pointer at zero until a four-phase handshake
+                                                                                 with the other side completes (section 5.2).
+======  ========  =============================================================  ====================================================  ===============================================
+
+3. Changes after the review
+===========================
+
+The table write moved from D2 to D3, so that the stride written back can come
+from the registered forward select. A record therefore compares its warp in
+D1 against the records in both D2 and D3, which are the records whose writes
+land at or after its own read. The case worked through is a warp with records
+in three consecutive cycles: the third reads while the second's write has not
+landed and the first's write lands at the same edge as its read, and it takes
+the second's values by forwarding. The slice testbench run
+``mtu_slice:back_to_back`` covers it at distances one to four.

@@ -1,0 +1,89 @@
+# ----------------------------------------------------------------------------
+# mtu_slice.toml  sign-off configuration of the slice partition
+# ----------------------------------------------------------------------------
+include = "signoff/mtu_slice.limits.toml"
+design  = "designs/mtu_slice.json"
+patience = 3
+
+[files]
+synth = "build/mtu_slice/synth/synth.v"
+def   = "build/mtu_slice/layout/mtu_slice.final.def"
+gds   = "build/mtu_slice/layout/mtu_slice.final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/mtu_slice.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/mtu_slice.sdc"]
+
+# ============================================================================
+# Port budgets derived in the specification, section 9.3
+# ============================================================================
+[[timing.port]]
+name      = "obs_*"
+modes     = ["func"]
+input_ns  = [0.0, 0.465]
+
+[[timing.port]]
+name      = "chunk_ready"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+
+[[timing.port]]
+name      = "chunk_restart"
+modes     = ["func"]
+input_ns  = [0.0, 0.400]
+
+[[timing.port]]
+name      = "chunk_*"
+modes     = ["func"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
+name      = "ring_in_*"
+modes     = ["func"]
+input_ns  = [0.0, 2.5]
+
+[[timing.port]]
+name      = "ring_out_*"
+modes     = ["func"]
+output_ns = [0.0, 2.5]
+
+[[timing.port]]
+name      = "*"
+modes     = ["func"]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+[[timing.port]]
+name      = "*"
+modes     = ["shift"]
+input_ns  = [0.0, 4.0]
+output_ns = [0.0, 4.0]
+driver    = "BUFx2_ASAP7_75t_R"
+load_ff   = 10
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are swapped and stitched in the layout flow"

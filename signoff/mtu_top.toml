@@ -1,0 +1,44 @@
+# ----------------------------------------------------------------------------
+# mtu_top.toml  sign-off configuration of the top level
+# ----------------------------------------------------------------------------
+include = "signoff/mtu_top.limits.toml"
+design  = "designs/mtu_top.json"
+patience = 3
+
+[files]
+synth = "build/mtu_top/synth/synth.v"
+def   = "build/mtu_top/layout/mtu_top.final.def"
+gds   = "build/mtu_top/layout/mtu_top.final.gds"
+
+# ============================================================================
+# Modes
+# ============================================================================
+[[mode]]
+name = "func"
+sdc  = ["flow/constraints/mtu_top.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["flow/constraints/mtu_top.sdc"]
+
+# ============================================================================
+# Macros
+# ============================================================================
+[[macro]]
+name  = "fakeregfile_128x64"
+model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name = "mtu_slice"
+lef  = "build/mtu_slice/layout/abstract/mtu_slice.lef"
+gds  = "build/mtu_slice/layout/mtu_slice.final.gds"
+lib  = { slow = "build/mtu_slice/layout/abstract/mtu_slice_slow.lib", typical = "build/mtu_slice/layout/abstract/mtu_slice_typical.lib", fast = "build/mtu_slice/layout/abstract/mtu_slice_fast.lib" }
+
+# ============================================================================
+# Scan
+# ============================================================================
+[[inserted]]
+hold   = { scan_en = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan chains are swapped and stitched in the layout flow"
