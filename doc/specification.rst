@@ -124,9 +124,9 @@ from the header.
 4.1 Pipeline
 ------------
 
-The slice pipeline is listed below. Every stage is one core cycle, and every
-stage register from C1 to D4 carries the 1,536 lane bits, because any
-instruction may become raw.
+The slice pipeline is listed below. Every stage is one core cycle. Every
+stage register from C1 to D4 carries the base and the 31 other lanes'
+addresses or offsets (1,536 bits), because any instruction may become raw.
 
 =======  ==============  ===================================================================
 Stage    Unit            Work
@@ -135,7 +135,7 @@ I0       intake          registers ``obs_*`` in flops next to the south pins
 C1       classifier      first active lane, base select (32:1 of 48 bits), rank of each lane
 C2       classifier      lane subtractors o = a - b, 32 x 48 bits
 C3       classifier      compaction of the offsets to rank order, bitmap window tests
-C4       classifier      stride comparators, bitmap, form select, record lengths
+C4       classifier      stride comparators, rising-order test, bitmap, form select
 D1       delta coder     admission, table read, warp compare against D2 and D3
 D2       delta coder     forward select of base, stride and valid behind the table's read data
 D3       delta coder     table write, base subtraction, length codes
@@ -238,17 +238,18 @@ Bits   Field           Meaning
 0      restart         1 in the first word after a reset or a restart
 1      close           1 when the word was closed by flush and padded
 9:2    first tag       payload bit at which the first tag that starts in the word begins,
-                       or 246 when no tag starts in it
+                       or 246 when none starts in it (a pad tag does not count)
 255:10 payload         tagged chunks
 =====  ==============  ======================================================================
 
-The funnel holds 512 bits. The root accepts a chunk while the funnel holds at
-most 245 bits, and writes a word whenever it holds 246 bits or more. The
-leftover after a write is at most 245 bits, and 245 + 267 = 512, so the tree
-never stops with data in it.
+The funnel holds 512 bits. The root writes a word whenever it holds 246
+bits or more, and accepts a chunk in a cycle in which at most 245 bits remain
+after that cycle's write. Since 245 + 267 = 512, the funnel never overflows
+and the tree never stops with data in it. A fill above 491 bits gives two
+words in consecutive cycles.
 
 A funnel that holds some bits but has taken no chunk for ``root_flush_cycles``
-core cycles (0 turns this off) is closed. Its word is padded with zeros and
+core cycles (0 turns this off) is closed, one or two cycles after the limit. Its word is padded with zeros and
 has the close flag. A decoder reading a close word skips the rest of the word
 after the last whole chunk, where it finds a pad tag or fewer than 11 bits.
 
@@ -274,7 +275,11 @@ that the other side never samples.
 
 When the core side answers a request from the trace side, it restarts the
 slices and the tree (section 5.5). A flush caused by the core reset never
-withdraws a word that the AXI4-Stream port already presents.
+withdraws a word that the AXI4-Stream port already presents, and words that
+were completely written before a core reset may still leave ahead of the
+word with the restart flag. The write pointer's synchronized copy keeps its
+value until the trace side has stopped reading, so that the trace side never
+reads a slot that the flush has emptied.
 
 5.3 Paced drain
 ---------------
@@ -345,10 +350,14 @@ decrements the node hop count of a request, takes it off when the count
 reaches zero, and otherwise passes it on. A request that comes back to the
 hub on the local loop is answered with status 2.
 
-A node that takes a request answers it in the next idle slot of its output,
-with the response bit set and the status and read data filled in. The ring
-master keeps at most one transaction outstanding for each unit, so no node
-holds more than one flit.
+A node that takes a request answers it in the next idle slot of its output.
+The response is the request with the response bit set and the status filled
+in, and a read answered with status 0 carries the read data in place of the
+request's data. The hop counts stay as they were when the request was taken,
+which is 0 for both. A request that comes back round the local loop keeps
+its decremented node hop count. The ring master keeps at most one
+transaction outstanding for each unit, so no node holds more than one flit,
+and a request that reaches a node already holding one is dropped.
 
 6.2 Register access
 -------------------
@@ -361,7 +370,11 @@ the ring domain, is active, the node answers at once with status 1 and starts
 no handshake. A write to a read-only register or an access to an unused index
 is answered with status 2 and changes nothing. No register has a read side
 effect and every write is idempotent, so a handshake replayed after a reset
-of one side is harmless. Unused bits of a register read as 0 and ignore
+of one side is harmless. Status 1 takes priority over status 2, since the
+index is decoded in the target domain. The bridge expects the core and trace
+clocks to run at least five times as fast as the ring clock, because a
+request withdrawn by a reset can still draw an acknowledge of up to four
+target cycles. Unused bits of a register read as 0 and ignore
 writes. Counters are 32 bits wide and wrap.
 
 The slice's registers are listed below.
