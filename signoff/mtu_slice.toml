@@ -55,6 +55,16 @@ modes     = ["func"]
 output_ns = [0.0, 2.5]
 
 [[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.465]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.400]
+
+[[timing.port]]
 name      = "*"
 modes     = ["func"]
 driver    = "BUFx2_ASAP7_75t_R"

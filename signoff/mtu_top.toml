@@ -22,11 +22,35 @@ name = "shift"
 sdc  = ["flow/constraints/mtu_top.sdc"]
 
 # ============================================================================
+# Port budgets beyond the specification's limits
+# ============================================================================
+# trace_rst_n is the AXI4-Stream ARESETn, released synchronously, and takes
+# the budget of trace_tready. Scan ports in func take their data ports' budget.
+[[timing.port]]
+name      = "trace_rst_n"
+modes     = ["func"]
+input_ns  = [0.0, 0.450]
+
+[[timing.port]]
+name      = "scan_in*"
+modes     = ["func"]
+input_ns  = [0.0, 0.405]
+
+[[timing.port]]
+name      = "scan_out*"
+modes     = ["func"]
+output_ns = [0.0, 0.400]
+
+# ============================================================================
 # Macros
 # ============================================================================
 [[macro]]
 name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
+
+[[macro]]
+name  = "fakeregfile_64x64"
+model = ["models/fakeregfile_64x64.v"]
 
 [[macro]]
 name = "mtu_slice"

@@ -1,0 +1,80 @@
+# ----------------------------------------------------------------------------
+# Makefile  synthesis, layout, bench and sign-off targets
+# ----------------------------------------------------------------------------
+include tools/tools.mk
+
+LEVELS   := mtu_slice mtu_top
+LEVEL    ?= $(LEVELS)
+RTL      := $(sort $(wildcard rtl/*.v))
+SIGNOFF  ?= signoff
+
+.DEFAULT_GOAL := synth
+.PHONY: synth $(addprefix synth-,$(LEVELS)) layout bench early ci signoff clean-synth tools-check
+
+# ============================================================================
+# Tools
+# ============================================================================
+tools-check:
+	@test $(words $(TOOL_EXES)) -eq 4 || { echo "tools-check: a tool is not on the path" >&2; exit 1; }
+	@for tool in $(TOOL_EXES); do \
+	  test -x $$tool || { echo "tools-check: $$tool is not executable" >&2; exit 1; }; \
+	  $$tool --version | head -n 1; \
+	done
+
+# ============================================================================
+# Layout
+# ============================================================================
+# The layout's make file defines the layout targets, and may name a placed
+# database for the early sign-off and further CI targets.
+ifneq ($(wildcard flow/layout.mk),)
+include flow/layout.mk
+else
+layout:
+	@echo "layout: flow/layout.mk is not there" >&2
+	@exit 1
+endif
+
+# ============================================================================
+# Synthesis
+# ============================================================================
+# SYNTH_STUBS names files of port-only modules that stand as black boxes for
+# RTL not yet written. They belong in build/ only.
+SYNTH_STUBS ?=
+
+synth: $(addprefix synth-,$(LEVEL))
+
+$(addprefix synth-,$(LEVELS)): synth-%: build/%/synth/synth.v
+
+$(foreach level,$(LEVELS),build/$(level)/synth/synth.v): build/%/synth/synth.v: $(RTL) flow/constraints/%.sdc flow/grade.tcl $(SYNTH_SCRIPT) tools/tools.mk
+	mkdir -p $(@D)
+	$(call synth_command,$*,$(@D),$(SYNTH_STUBS)) > $(@D)/synth.log 2>&1 \
+	  || { rm -f $@; tail -n 20 $(@D)/synth.log >&2; exit 1; }
+	cat $(@D)/reports/summary.txt
+
+clean-synth:
+	rm -rf $(foreach level,$(LEVELS),build/$(level)/synth)
+
+# ============================================================================
+# Sign-off
+# ============================================================================
+EARLY_INPUT_mtu_slice ?= build/mtu_slice/synth/synth.v
+EARLY_INPUT_mtu_top   ?= build/mtu_top/synth/synth.v
+CI_EXTRA              ?=
+
+bench:
+	status=0; \
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only lock,design,bench || status=1;) \
+	exit $$status
+
+early: $(foreach level,$(LEVELS),$(EARLY_INPUT_$(level)))
+	status=0; \
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --early $(EARLY_INPUT_$(level)) || status=1;) \
+	exit $$status
+
+ci: bench early $(CI_EXTRA)
+
+# A whole run takes tens of minutes and most of the memory, so the levels run
+# one after the other, the slice first.
+signoff:
+	$(SIGNOFF) run signoff/mtu_slice.toml
+	$(SIGNOFF) run signoff/mtu_top.toml
