@@ -25,7 +25,9 @@ sdc  = ["flow/constraints/mtu_top.sdc"]
 # Port budgets beyond the specification's limits
 # ============================================================================
 # trace_rst_n is the AXI4-Stream ARESETn, released synchronously, and takes
-# the budget of trace_tready. Scan ports in func take their data ports' budget.
+# the budget of trace_tready. Scan ports carry no data in func, so the core
+# and trace chains get the whole cycle there; ring chains keep the ring's
+# budget.
 [[timing.port]]
 name      = "trace_rst_n"
 modes     = ["func"]
@@ -34,12 +36,12 @@ input_ns  = [0.0, 0.450]
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [0.0, 0.405]
+input_ns  = [0.0, 0.0]
 
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [0.0, 0.400]
+output_ns = [0.0, 0.0]
 
 # ============================================================================
 # Macros
