@@ -21,3 +21,12 @@ SYNTH_THREADS  ?= 4
 # The run record makes a failed SDC command end the run with a non-zero exit.
 # $(1) level, $(2) output folder, $(3) stub files for modules not yet written
 synth_command   = $(SYNTH_EXE) --run-record $(2)/run.json $(SYNTH_SCRIPT) $(1) $(2) $(SYNTH_THREADS) $(3)
+
+# ============================================================================
+# Simulation
+# ============================================================================
+SIM_THREADS     ?= 4
+
+# $(1) file list, $(2) top module
+sim_rtl_command  = $(SIM_EXE) sim --threads $(SIM_THREADS) --timescale 1ns/1ps -f $(1) --top $(2)
+sim_gate_command = $(SIM_EXE) sim --threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify -f $(1) --top $(2)
