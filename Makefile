@@ -35,6 +35,15 @@ layout:
 endif
 
 # ============================================================================
+# Own checks
+# ============================================================================
+# The project's own checks add their targets to CI_EXTRA, so they are read
+# before the ci rule below.
+ifneq ($(wildcard flow/checks.mk),)
+include flow/checks.mk
+endif
+
+# ============================================================================
 # Synthesis
 # ============================================================================
 # SYNTH_STUBS names files of port-only modules that stand as black boxes for

@@ -107,9 +107,9 @@ def top_ports(text, top):
 # ============================================================================
 # Bad-input cases
 # ============================================================================
-# A case changes the SI connection of one flop in a copy of the netlist:
-# "tie" ties it to 0, which cuts the chain there, and "skip" gives it the
-# previous flop's scan input, which drops that flop from the chain.
+# A case changes the SI connection of one flop in a copy of the netlist. The
+# change "tie" ties it to 0, which cuts the chain there, and "skip" gives it
+# the scan input of the flop before, which drops that flop from the chain.
 def read_case(path):
     settings = {}
     with open(path) as handle:

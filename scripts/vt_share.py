@@ -7,9 +7,9 @@ import os
 import re
 import sys
 
-SLVT_LIMIT    = 32
-SLVT_PATTERN  = re.compile(r"_SL$")
-PHYSICAL_ONLY = re.compile(r"^(TAPCELL|FILLER|DECAP)")
+SLVT_LIMIT_PERCENT = 32
+SLVT_PATTERN       = re.compile(r"_SL$")
+PHYSICAL_ONLY      = re.compile(r"^(TAPCELL|FILLER|DECAP)")
 
 
 class CheckError(Exception):
@@ -78,8 +78,8 @@ def main():
 
     slvt = sum(1 for master in counted if SLVT_PATTERN.search(master))
     figure = (f"SLVT {100 * slvt / len(counted):.1f}% of instances ({slvt:,} of {len(counted):,}, "
-              f"{len(masters) - len(counted):,} physical-only left out), limit {SLVT_LIMIT}%")
-    if slvt * 100 > SLVT_LIMIT * len(counted):
+              f"{len(masters) - len(counted):,} physical-only left out), limit {SLVT_LIMIT_PERCENT}%")
+    if slvt * 100 > SLVT_LIMIT_PERCENT * len(counted):
         print(f"vt share {level}: FAIL {figure}")
         return 1
     print(f"vt share {level}: PASS {figure}")

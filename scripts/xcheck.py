@@ -11,8 +11,8 @@ import shutil
 import subprocess
 import sys
 
-# Outputs that must be known after reset; "while valid" ones are sampled only
-# while their valid is 1.
+# Outputs that must be known after reset. The testbench samples the data
+# outputs only while their valid is 1.
 CHECKED_OUTPUTS = {
     "mtu_slice": ["chunk_valid", "chunk_bits", "ring_out_valid", "ring_out_data", "scan_out"],
     "mtu_top":   ["trace_tvalid", "trace_tlast", "trace_tdata", "ring_out_valid",
