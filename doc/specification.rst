@@ -416,6 +416,11 @@ the reset. The rest of the trace domain takes it through a synchronizer. A
 reset must be held for at least two cycles of its own clock. The interfaces
 between the levels tolerate releases that differ by a cycle.
 
+At power-up the three resets are asserted together and held for at least
+three ring cycles (15 ns). The ring domain's flops are unknown until its own
+synchronized reset has acted, and a core or trace domain that left reset
+earlier would sample the ring side's unknown request through its bridge.
+
 The effect of each reset alone is listed below.
 
 =======  ==========================================================================================
@@ -580,6 +585,8 @@ typical view, the register files among them, take 10% instead of 5%, and 15%
 late at SS. Uncertainty is 3% of the period for setup and 10 ps for hold in
 every mode. Maximum transition is 70 ps on clock nets and 160 ps on data nets
 at every corner.
+
+At most 32% of the instances of each level are SLVT cells.
 
 Long paths are cut in the RTL, not by exceptions. Every crossing has a
 ``set_max_delay`` of at most 0.74 ns with its hold check removed. No

@@ -1,0 +1,15 @@
+===============================================
+Pumlumon-MTU run table
+===============================================
+
+Each run that decided something has a record of its own in this folder. The
+table gives the stage reached and the main figures at the slow corner.
+
+==========  ==========  ================  ========  =========  =====  ========  =====  ===============================
+Run         Level       Stage reached     WNS (ps)  TNS (ps)   Hold   Overflow  DRC    Area
+==========  ==========  ================  ========  =========  =====  ========  =====  ===============================
+synth-1     mtu_slice   synthesis         -20       not read   n/a    n/a       n/a    10,753 um2 cells, 66,046 logic
+synth-1     mtu_top     synthesis         -89       not read   n/a    n/a       n/a    2,807 um2 cells, 17,130 logic
+place-1     mtu_slice   placement         -14.3     -19.4      n/a    n/a       n/a    core 222.48 x 111.24 um
+place-1     mtu_top     placement         -741.1    -26,809    n/a    n/a       n/a    die 530.9 x 287.3 um
+==========  ==========  ================  ========  =========  =====  ========  =====  ===============================
