@@ -77,8 +77,8 @@
     "top": "mtu_top_tb",
     "files": [
       "tb/mtu_model_pkg.sv",
-      "tb/mtu_ring_master.sv",
       "tb/mtu_trace_pkg.sv",
+      "tb/mtu_ring_master.sv",
       "tb/mtu_top_tb.sv"
     ],
     "inc": [],
