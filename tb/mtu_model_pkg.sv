@@ -54,7 +54,7 @@ package mtu_model_pkg;
   } mtu_record_t;
 
   // ==========================================================================
-  // Field helpers
+  // Field functions
   // ==========================================================================
   function automatic bit [47:0] mtu_lane_address(input mtu_instruction_t instruction, input int lane);
     return instruction.address[48*lane +: 48];
