@@ -100,6 +100,7 @@
   },
   "macros": [
     "fakeregfile_128x64",
+    "fakeregfile_64x64",
     "mtu_slice"
   ],
   "flow": {

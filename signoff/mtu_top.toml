@@ -26,8 +26,8 @@ sdc  = ["flow/constraints/mtu_top.sdc"]
 # ============================================================================
 # trace_rst_n is the AXI4-Stream ARESETn, released synchronously, and takes
 # the budget of trace_tready. Scan ports carry no data in func, so the core
-# and trace chains get the whole cycle there; ring chains keep the ring's
-# budget.
+# and trace chains get 100 ps outside the top there; ring chains keep the
+# ring's budget.
 [[timing.port]]
 name      = "trace_rst_n"
 modes     = ["func"]
@@ -36,12 +36,12 @@ input_ns  = [0.0, 0.450]
 [[timing.port]]
 name      = "scan_in*"
 modes     = ["func"]
-input_ns  = [0.0, 0.0]
+input_ns  = [0.0, 0.100]
 
 [[timing.port]]
 name      = "scan_out*"
 modes     = ["func"]
-output_ns = [0.0, 0.0]
+output_ns = [0.0, 0.100]
 
 # ============================================================================
 # Macros

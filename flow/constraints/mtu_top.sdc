@@ -110,16 +110,17 @@ if {$mode eq "func"} {
   set_output_delay {*}$ring_at  -max 2500 [get_ports ring_out_*]
   set_output_delay {*}$ring_at  -min 0    [get_ports ring_out_*]
 
-  # Scan ports carry no data in func, where scan_en is 0, so they get the
-  # whole cycle. Their real budget is the shift mode's. The chains reach
-  # slices up to 450 um from the west edge, which no data-port budget allows.
-  set_input_delay  {*}$core_at  -max 0    [get_ports $core_scan_in]
+  # Scan ports carry no data in func, where scan_en is 0, so they get 100 ps
+  # outside the top and the rest of the cycle inside. Their real budget is the
+  # shift mode's. The chains reach slices up to 450 um from the west edge,
+  # which no data-port budget allows.
+  set_input_delay  {*}$core_at  -max 100  [get_ports $core_scan_in]
   set_input_delay  {*}$core_at  -min 0    [get_ports $core_scan_in]
-  set_output_delay {*}$core_at  -max 0    [get_ports $core_scan_out]
+  set_output_delay {*}$core_at  -max 100  [get_ports $core_scan_out]
   set_output_delay {*}$core_at  -min 0    [get_ports $core_scan_out]
-  set_input_delay  {*}$trace_at -max 0    [get_ports $trace_scan_in]
+  set_input_delay  {*}$trace_at -max 100  [get_ports $trace_scan_in]
   set_input_delay  {*}$trace_at -min 0    [get_ports $trace_scan_in]
-  set_output_delay {*}$trace_at -max 0    [get_ports $trace_scan_out]
+  set_output_delay {*}$trace_at -max 100  [get_ports $trace_scan_out]
   set_output_delay {*}$trace_at -min 0    [get_ports $trace_scan_out]
   set_input_delay  {*}$ring_at  -max 2500 [get_ports $ring_scan_in]
   set_input_delay  {*}$ring_at  -min 0    [get_ports $ring_scan_in]
