@@ -12,9 +12,10 @@
     "rtl/mtu_class_route.v",
     "rtl/mtu_class_compact.v",
     "rtl/mtu_class_window.v",
-    "rtl/mtu_class_multiple.v",
     "rtl/mtu_class_bitmap.v",
     "rtl/mtu_class_form.v",
+    "rtl/mtu_class_group.v",
+    "rtl/mtu_class_scan.v",
     "rtl/mtu_classifier.v",
     "rtl/mtu_coder_fit.v",
     "rtl/mtu_warp_table.v",
@@ -114,7 +115,7 @@
   "platform": "asap7",
   "goal": {
     "figure": "classified_lanes_per_cycle",
-    "claimed": 32
+    "claimed": 16
   },
   "lineage": {
     "kind": "own",

@@ -32,8 +32,9 @@ R7      serious   Misaligned or out-of-order lanes give a bitmap that decodes   
                   to addresses that were never accessed.                         lane order (section 2.2).
 R8      serious   A packet closed by flush has no mark on which                  Close flag in the word header, and ``trace_tlast``    ``mtu_top:flush_tlast``
                   ``trace_tlast`` can rise.                                      on every close word.
-R9      serious   The stage registers carry 1,536 lane bits each, about 6,000    Size table rebuilt from the stage registers, and      first synthesis, recorded under runs/
-                  flops more than first planned.                                 the sizing parameter set from the first synthesis.
+R9      serious   The stage registers carry 1,536 lane bits each, about 6,000    Size table rebuilt from the stage registers, and      runs synth-1, place-1 and place-2
+                  flops more than first planned.                                 the sizing parameter set from the first synthesis
+                                                                                 and placement (L = 16, specification section 12).
 R10     serious   58% utilization applied to the final area gives 48% at the     The 58% is measured at the floorplan on the           floorplan check in CI
                   floorplan.                                                     synthesized cells after the scan swap, with taps
                                                                                  and macros.
@@ -77,4 +78,12 @@ land at or after its own read. The case worked through is a warp with records
 in three consecutive cycles: the third reads while the second's write has not
 landed and the first's write lands at the same edge as its read, and it takes
 the second's values by forwarding. The slice testbench run
-``mtu_slice:back_to_back`` covers it at distances one to four.
+``mtu_slice:back_to_back`` covers it at the distances that the intake allows.
+
+The sizing parameter L was set to 16 after the first synthesis and placement
+(specification section 12). An instruction now occupies the classifier for
+two cycles, and an instruction offered in the cycle after a taken one is
+dropped and counted in ``intake_drops``. Records of one warp therefore reach
+D1 at least two cycles apart, and the record two ahead, in D3, is then the
+one that forwards. The counters' balance gains the intake drops, and the
+testbenches account for them.

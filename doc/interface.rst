@@ -14,16 +14,19 @@ at the rising edge of its own clock.
 2. Observation port
 ===================
 
-An instruction is offered in a core cycle in which ``obsN_valid`` is 1. The
-port has no ready signal and never stalls. An offered instruction is taken
-when its mask is not zero, the slice's ``enable`` bit is 1 and the core
-domain is out of reset, and only a taken instruction counts in ``seen``. The
+An instruction is presented in a core cycle in which ``obsN_valid`` is 1.
+The port has no ready signal and never stalls. A presented instruction is
+offered when its mask is not zero, the slice's ``enable`` bit is 1 and the
+core domain is out of reset, and every offered instruction counts in
+``seen``. An offered instruction is taken when no instruction was taken in
+the cycle before, and otherwise counts in ``intake_drops``. The
 values of ``obsN_mask``, ``obsN_warp``, ``obsN_op`` and ``obsN_addr`` are
 read in the same cycle, and their values in any other cycle are ignored. The
 address of an inactive lane is ignored.
 
 Each taken instruction gives exactly one record or exactly one count in
-``admission_drops``. Records of one slice leave in the order in which their
+``admission_drops``, so ``seen`` equals the records admitted plus
+``intake_drops`` plus ``admission_drops``. Records of one slice leave in the order in which their
 instructions were taken.
 
 3. Chunk link
@@ -76,7 +79,9 @@ resource. Each row gives the outcome, or says that the order is free.
 =============================================  ========================================================================
 Case                                           Outcome
 =============================================  ========================================================================
-Records of one warp in consecutive cycles      The second codes against the first. The same holds at any distance,
+Instructions in consecutive cycles            The first is taken and the second is dropped at the intake, whatever
+                                               their warps. A third in the cycle after is taken.
+Records of one warp two cycles apart           The second codes against the first. The same holds at any distance,
                                                so every record codes against the last admitted record of its warp.
 Table read and write of one row in one cycle   The read result is not used. The reading record takes the writing
                                                record's values by forwarding, so the outcome is as if the write came
@@ -118,7 +123,8 @@ Request that no node takes                     Answered by the hub with status 2
 7. Throughput
 =============
 
-Each slice classifies 32 lanes in every core cycle. The records that the top
+Each slice classifies 16 lanes in every core cycle, which is one
+instruction every two cycles. The records that the top
 can carry are limited by the root, which writes at most one word per core
 cycle, and by the trace port, which takes at most one word per trace cycle. A
 raw record takes up to seven core cycles of the slice's packer, and at most

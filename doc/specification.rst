@@ -41,11 +41,16 @@ resets by two-flop synchronizers.
 2.1 Observation
 ---------------
 
-Each slice accepts one warp memory instruction per core cycle from a
-valid-only port and never stalls the cluster. An instruction is taken when
+Each slice observes one warp memory instruction per core cycle on a
+valid-only port and never stalls the cluster. An instruction is offered when
 ``obs_valid`` is 1, ``obs_mask`` is not zero, the slice's ``enable`` bit is 1
 and the core domain is out of reset. Any other cycle is ignored and counted
-nowhere.
+nowhere. Every offered instruction counts in ``seen``.
+
+An offered instruction is taken when no instruction was taken in the cycle
+before. Otherwise the classifier is busy, and the instruction is dropped
+whole and counted in ``intake_drops``. With an instruction offered in every
+cycle, every other one is taken.
 
 The opcode ``obs_op`` is coded as follows.
 
@@ -64,9 +69,10 @@ offset of the k-th active lane is o(k) = a(i(k)) - b, modulo 2^48.
 2.2 Forms
 ---------
 
-The classifier handles 32 lanes a cycle (the sizing parameter L = 32, set in
-section 12) and gives each instruction one of three forms. Every form decodes
-back to the exact address of every active lane.
+The classifier handles 16 lanes a cycle (the sizing parameter L = 16, set in
+section 12), so an instruction occupies it for two cycles. It gives each
+taken instruction one of three forms, and every form decodes back to the
+exact address of every active lane.
 
 The stride form is chosen when n = 1, or when the stride s = o(1) lies in the
 signed 16-bit range and o(k) = k * s, modulo 2^48, for every k from 2 to n-1.
@@ -124,18 +130,19 @@ from the header.
 4.1 Pipeline
 ------------
 
-The slice pipeline is listed below. Every stage is one core cycle. Every
-stage register from C1 to D4 carries the base and the 31 other lanes'
-addresses or offsets (1,536 bits), because any instruction may become raw.
+The slice pipeline is listed below. Every stage is one core cycle. The
+classifier's lane datapath is 16 lanes wide and takes lanes 0 to 15 through C2
+and C3 in one cycle and lanes 16 to 31 in the next, so a record leaves C3 four
+cycles after I0. Every stage register from C3 to D4 carries the base and the
+offsets of 31 lanes, because any instruction may become raw.
 
 =======  ==============  ===================================================================
 Stage    Unit            Work
 =======  ==============  ===================================================================
-I0       intake          registers ``obs_*`` in flops next to the south pins
-C1       classifier      first active lane, base select (32:1 of 48 bits), rank of each lane
-C2       classifier      lane subtractors o = a - b, 32 x 48 bits
-C3       classifier      compaction of the offsets to rank order, bitmap window tests
-C4       classifier      stride comparators, rising-order test, bitmap, form select
+I0       intake          registers ``obs_*`` in flops next to the south pins, take or drop
+C1       classifier      first active lane, base select (32:1 of 48 bits), lane ranks, half hold
+C2       classifier      16 lane subtractors o = a - b, steps from the previous active lane
+C3       classifier      compaction to rank order, window, stride and order tests, form select
 D1       delta coder     admission, table read, warp compare against D2 and D3
 D2       delta coder     forward select of base, stride and valid behind the table's read data
 D3       delta coder     table write, base subtraction, length codes
@@ -384,9 +391,10 @@ Index  Name                    Domain  Access  Reset      Meaning
 =====  ======================  ======  ======  =========  ===============================================
 0x00   ``control``             core    RW      0x1        bit 0 ``enable``: take instructions
 0x01   ``flush_cycles``        core    RW      0x40       bits 15:0, chunk flush time in core cycles
-0x02   ``seen``                core    RO      0          instructions taken at the intake
+0x02   ``seen``                core    RO      0          instructions offered at the intake
 0x03   ``admitted``            core    RO      0          records admitted
 0x04   ``admission_drops``     core    RO      0          records dropped at admission
+0x05   ``intake_drops``        core    RO      0          instructions dropped at the intake
 =====  ======================  ======  ======  =========  ===============================================
 
 The hub's registers are listed below.
@@ -595,9 +603,26 @@ multicycle or false path is used inside one clock.
 12. Sizes
 =========
 
-The sizing parameter L, the lanes classified per cycle, is 32. Section 12 of
-the implementation record gives the cell counts of the first synthesis and
-the reason for the choice.
+The sizing parameter L, the lanes classified per cycle, was set from the
+first synthesis and placement of the slice at L = 32, which held 66,046 logic
+cells and 84,963 placed instances against the estimate of 68,000 instances.
+The same slice at L = 16 held 61,711 logic cells and 78,831 placed instances,
+so L = 16 brings the slice nearest the estimate and was chosen (runs synth-1
+and place-2). Halving the
+lanes removed 7% of the slice and not the third that was planned, because the
+intake, the base select, the 31-position compaction output, the delta coder,
+the record buffer, the packer and the chunk queue keep their size. The slice
+estimate is therefore corrected to about 80,000 placed instances before the
+clock tree.
+
+The size of each level at the starting utilization is listed below.
+
+==========  ====================  =========================
+Level       Logic cells           Placed instances
+==========  ====================  =========================
+mtu_slice   61,711                78,831 (run place-2)
+mtu_top     17,130 (own logic)    not placed at L = 16 yet
+==========  ====================  =========================
 
 13. Verification
 ================
@@ -607,10 +632,11 @@ self-checking testbenches decode the trace stream into the records of each
 slice and rebuild every lane address. Each decoded record must equal the next
 expected one, with gaps only where the counters read over the ring account for
 them exactly. For each slice, the instructions seen equal the records admitted
-plus the admission drops, and the records admitted equal the records
+plus the intake drops plus the admission drops, and the records admitted equal the records
 delivered plus those discarded by restarts.
 
 The workload run of each level's testbench prints ``FIGURE
 classified_lanes_per_cycle X``, the lanes classified per core cycle for each
-slice, averaged over the slices at the top. It is 32 when every slice takes an
-instruction in every cycle.
+slice, averaged over the slices at the top: 32 times the instructions taken,
+divided by the core cycles of the run's window. It is 16 when every slice is
+offered an instruction in every cycle.

@@ -15,19 +15,29 @@ module mtu_intake (
   output reg  [8:0]    intake_warp,
   output reg  [3:0]    intake_op,
   output reg  [1535:0] intake_addr,
-  output wire          count_seen
+  output wire          count_seen,
+  output wire          count_intake_drop
 );
 
+  wire offered;
   wire taken;
 
-  // Instruction taken
-  assign taken = obs_valid & (|obs_mask) & enable;
+  // Instruction offered and taken
+  // The classifier holds an instruction for two cycles, so one offered in the
+  // cycle after a taken one is dropped.
+  assign offered = obs_valid & (|obs_mask) & enable;
+  assign taken   = offered & ~intake_valid;
+
+  reg intake_dropped;
 
   always @(posedge core_clk) begin
-    if (core_reset)
-      intake_valid <= 1'b0;
-    else
-      intake_valid <= taken;
+    if (core_reset) begin
+      intake_valid   <= 1'b0;
+      intake_dropped <= 1'b0;
+    end else begin
+      intake_valid   <= taken;
+      intake_dropped <= offered & intake_valid;
+    end
   end
 
   // Instruction fields
@@ -40,6 +50,8 @@ module mtu_intake (
     intake_addr <= obs_addr;
   end
 
-  assign count_seen = intake_valid;
+  // Counter pulses
+  assign count_seen        = intake_valid | intake_dropped;
+  assign count_intake_drop = intake_dropped;
 
 endmodule

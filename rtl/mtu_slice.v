@@ -74,6 +74,7 @@ module mtu_slice (
   wire        enable;
   wire [15:0] flush_cycles;
   wire        count_seen;
+  wire        count_intake_drop;
   wire        count_admitted;
   wire        count_drop;
 
@@ -88,9 +89,10 @@ module mtu_slice (
     .ring_out_data  (ring_out_data),
     .enable         (enable),
     .flush_cycles   (flush_cycles),
-    .count_seen     (count_seen),
-    .count_admitted (count_admitted),
-    .count_drop     (count_drop)
+    .count_seen        (count_seen),
+    .count_intake_drop (count_intake_drop),
+    .count_admitted    (count_admitted),
+    .count_drop        (count_drop)
   );
 
   // --------------------------------------------------------------------------
@@ -103,20 +105,21 @@ module mtu_slice (
   wire [1535:0] intake_addr;
 
   mtu_intake u_intake (
-    .core_clk     (core_clk),
-    .core_reset   (core_reset),
-    .enable       (enable),
-    .obs_valid    (obs_valid),
-    .obs_mask     (obs_mask),
-    .obs_warp     (obs_warp),
-    .obs_op       (obs_op),
-    .obs_addr     (obs_addr),
-    .intake_valid (intake_valid),
-    .intake_mask  (intake_mask),
-    .intake_warp  (intake_warp),
-    .intake_op    (intake_op),
-    .intake_addr  (intake_addr),
-    .count_seen   (count_seen)
+    .core_clk          (core_clk),
+    .core_reset        (core_reset),
+    .enable            (enable),
+    .obs_valid         (obs_valid),
+    .obs_mask          (obs_mask),
+    .obs_warp          (obs_warp),
+    .obs_op            (obs_op),
+    .obs_addr          (obs_addr),
+    .intake_valid      (intake_valid),
+    .intake_mask       (intake_mask),
+    .intake_warp       (intake_warp),
+    .intake_op         (intake_op),
+    .intake_addr       (intake_addr),
+    .count_seen        (count_seen),
+    .count_intake_drop (count_intake_drop)
   );
 
   wire          class_valid;

@@ -16,6 +16,7 @@ module mtu_slice_control (
   output wire [15:0] flush_cycles,
 
   input  wire        count_seen,
+  input  wire        count_intake_drop,
   input  wire        count_admitted,
   input  wire        count_drop
 );
@@ -100,7 +101,8 @@ module mtu_slice_control (
     .access_error     (access_error)
   );
 
-  // control and flush_cycles, then seen, admitted and admission_drops
+  // control and flush_cycles, then seen, admitted, admission_drops and
+  // intake_drops
   mtu_reg_map #(
     .FIELDS          (2),
     .FIELD_INDEXES   ({8'h01,    8'h00}),
@@ -108,8 +110,8 @@ module mtu_slice_control (
     .FIELD_RESETS    ({16'h0040, 16'h0001}),
     .FIELD_NONZERO   (2'b00),
     .VALUES_WIDTH    (17),
-    .COUNTERS        (3),
-    .COUNTER_INDEXES ({8'h04,    8'h03,    8'h02})
+    .COUNTERS        (4),
+    .COUNTER_INDEXES ({8'h05,    8'h04,    8'h03,    8'h02})
   ) u_registers (
     .clk              (core_clk),
     .reset            (core_reset),
@@ -119,7 +121,7 @@ module mtu_slice_control (
     .access_data      (access_data),
     .access_read_data (access_read_data),
     .access_error     (access_error),
-    .counts           ({count_drop, count_admitted, count_seen}),
+    .counts           ({count_intake_drop, count_drop, count_admitted, count_seen}),
     .values           ({flush_cycles, enable})
   );
 

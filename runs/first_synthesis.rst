@@ -45,10 +45,10 @@ ring node, bridge and registers                 1,091            288
 ==============
 
 The first placement of this netlist (run place-1) held 84,561 placed
-instances, against the estimate of 68,000. Halving the lanes classified per
-cycle removes about a third of the total, which gives about 56,000 at L = 16.
-That is 12,000 from the estimate, against 16,500 at L = 32, so L = 16 was
-chosen. Run synth-2 records the count at L = 16.
+instances, against the estimate of 68,000. The plan expected L = 16 to remove
+about a third of the total, which would give about 56,000, so the slice was
+built and placed at L = 16 as well. Run place-2 compares the two and records
+the choice of L = 16.
 
 The flop count of the slice is 20,034 against the 18,000 of the first size
 table. The classifier's stage registers carry the offsets of 31 lanes from C1

@@ -12,4 +12,7 @@ synth-1     mtu_slice   synthesis         -20       not read   n/a    n/a       
 synth-1     mtu_top     synthesis         -89       not read   n/a    n/a       n/a    2,807 um2 cells, 17,130 logic
 place-1     mtu_slice   placement         -14.3     -19.4      n/a    n/a       n/a    core 222.48 x 111.24 um
 place-1     mtu_top     placement         -741.1    -26,809    n/a    n/a       n/a    die 530.9 x 287.3 um
+place-2     mtu_slice   placement, L=32   n/a       n/a        n/a    n/a       n/a    84,963 instances
+place-2     mtu_slice   placement, L=16   n/a       n/a        n/a    n/a       n/a    78,831 instances
+synth-2     mtu_slice   synthesis, L=16   -46.9     not read   n/a    n/a       n/a    9,906 um2 cells, 61,711 logic
 ==========  ==========  ================  ========  =========  =====  ========  =====  ===============================
