@@ -66,18 +66,23 @@ clean-synth:
 # ============================================================================
 # Sign-off
 # ============================================================================
-EARLY_INPUT_mtu_slice ?= build/mtu_slice/synth/synth.v
-EARLY_INPUT_mtu_top   ?= build/mtu_top/synth/synth.v
+EARLY_INPUT_mtu_slice ?= build/mtu_slice/layout/mtu_slice.place.def
+EARLY_INPUT_mtu_top   ?= build/mtu_top/layout/mtu_top.place.def
 CI_EXTRA              ?=
+
+# The benches' checks of the sign-off command, with coverage and mutants,
+# each level in a folder of its own.
+BENCH_CHECKS  ?= lock,design,bench,coverage,mutants
+SIGNOFF_JOBS  ?= 4
 
 bench:
 	status=0; \
-	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only lock,design,bench || status=1;) \
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --only $(BENCH_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/$(level).bench || status=1;) \
 	exit $$status
 
 early: $(foreach level,$(LEVELS),$(EARLY_INPUT_$(level)))
 	status=0; \
-	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --early $(EARLY_INPUT_$(level)) || status=1;) \
+	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --early $(EARLY_INPUT_$(level)) -j $(SIGNOFF_JOBS) --out build/signoff/$(level).early || status=1;) \
 	exit $$status
 
 ci: bench early $(CI_EXTRA)
