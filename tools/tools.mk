@@ -30,3 +30,10 @@ SIM_THREADS     ?= 4
 # $(1) file list, $(2) top module
 sim_rtl_command  = $(SIM_EXE) sim --threads $(SIM_THREADS) --timescale 1ns/1ps -f $(1) --top $(2)
 sim_gate_command = $(SIM_EXE) sim --threads $(SIM_THREADS) --timescale 1ns/1ps -nospecify -f $(1) --top $(2)
+
+# ============================================================================
+# Equivalence
+# ============================================================================
+ifneq ($(wildcard tools/equiv.mk),)
+include tools/equiv.mk
+endif
