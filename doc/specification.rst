@@ -183,10 +183,11 @@ does not count towards admission, so that an admitted record is never lost
 for lack of space. A record that is not admitted is dropped whole, is counted
 as an admission drop, and leaves the table unchanged.
 
-The packer needs up to seven cycles for a raw record. At one instruction per
-cycle the slice's 256-bit output path carries about one raw record in every
-seven, so a raw record that meets another raw record still reserved is
-dropped. This is the raw-rate limit of the unit.
+The packer needs up to seven cycles for a raw record, and the slice takes
+at most one instruction every two cycles. Raw traffic at that rate exceeds the
+slice's 256-bit output path about three and a half times over, so a raw record
+that meets another raw record still reserved is dropped. This is the raw-rate
+limit of the unit.
 
 4.4 Packer and chunk queue
 --------------------------
