@@ -1,0 +1,27 @@
+# ----------------------------------------------------------------------------
+# spine_without_tree.def  gap between the rows without the packing tree
+# ----------------------------------------------------------------------------
+# No register of the packing tree lies between the rows, so the gap
+# there is a plain channel of 34 um.
+# expect: fail u_slice0 north 34.000 um
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN mtu_top ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 256000 150000 ) ;
+COMPONENTS 12 ;
+- u_drain_buffer.u_regfile_bank0_column0.u_macro fakeregfile_128x64 + FIXED ( 10000 40000 ) N ;
+- u_drain_buffer.u_regfile_bank0_column1.u_macro fakeregfile_128x64 + FIXED ( 10000 90000 ) N ;
+- u_slice0 mtu_slice + FIXED ( 40000 8000 ) N ;
+- u_slice1 mtu_slice + FIXED ( 148000 8000 ) N ;
+- u_slice2 mtu_slice + FIXED ( 40000 92000 ) FS ;
+- u_slice3 mtu_slice + FIXED ( 148000 92000 ) FS ;
+- u_hub_control.state_reg SDFHx1_ASAP7_75t_L + PLACED ( 25000 60000 ) N ;
+- input1 BUFx2_ASAP7_75t_L + PLACED ( 60000 3000 ) N ;
+- input2 BUFx2_ASAP7_75t_L + PLACED ( 170000 3000 ) N ;
+- repeater1 BUFx2_ASAP7_75t_L + PLACED ( 143000 30000 ) N ;
+- repeater2 BUFx2_ASAP7_75t_L + PLACED ( 250000 120000 ) N ;
+- output1 BUFx2_ASAP7_75t_L + PLACED ( 70000 145000 ) N ;
+END COMPONENTS
+END DESIGN

@@ -1,0 +1,38 @@
+# ----------------------------------------------------------------------------
+# wide_channel_with_registers.def  wide channel that holds a few registers
+# ----------------------------------------------------------------------------
+# A channel of 20 um between the lower slices holds three registers, two
+# of the six of leaf node B and one of the hub, and is still a plain channel.
+# expect: fail u_slice0 east 20.000 um
+VERSION 5.8 ;
+DIVIDERCHAR "/" ;
+BUSBITCHARS "[]" ;
+DESIGN mtu_top ;
+UNITS DISTANCE MICRONS 1000 ;
+DIEAREA ( 0 0 ) ( 268000 150000 ) ;
+COMPONENTS 23 ;
+- u_drain_buffer.u_regfile_bank0_column0.u_macro fakeregfile_128x64 + FIXED ( 10000 40000 ) N ;
+- u_drain_buffer.u_regfile_bank0_column1.u_macro fakeregfile_128x64 + FIXED ( 10000 90000 ) N ;
+- u_slice0 mtu_slice + FIXED ( 40000 8000 ) N ;
+- u_slice1 mtu_slice + FIXED ( 160000 8000 ) N ;
+- u_slice2 mtu_slice + FIXED ( 40000 92000 ) FS ;
+- u_slice3 mtu_slice + FIXED ( 160000 92000 ) FS ;
+- u_hub_control.state_reg SDFHx1_ASAP7_75t_L + PLACED ( 25000 60000 ) N ;
+- u_root.fill_reg SDFHx1_ASAP7_75t_L + PLACED ( 42000 75000 ) N ;
+- u_leaf_a.turn_reg SDFHx1_ASAP7_75t_L + PLACED ( 60000 70000 ) N ;
+- u_leaf_a.hold_reg_0 SDFHx1_ASAP7_75t_L + PLACED ( 80000 70000 ) N ;
+- u_leaf_a.hold_reg_1 SDFHx1_ASAP7_75t_L + PLACED ( 100000 80000 ) N ;
+- u_leaf_b.turn_reg SDFHx1_ASAP7_75t_L + PLACED ( 182000 70000 ) N ;
+- u_leaf_b.hold_reg_0 SDFHx1_ASAP7_75t_L + PLACED ( 202000 70000 ) N ;
+- u_leaf_b.hold_reg_1 SDFHx1_ASAP7_75t_L + PLACED ( 222000 80000 ) N ;
+- u_leaf_b.hold_reg_2 SDFHx1_ASAP7_75t_L + PLACED ( 242000 80000 ) N ;
+- input1 BUFx2_ASAP7_75t_L + PLACED ( 60000 3000 ) N ;
+- input2 BUFx2_ASAP7_75t_L + PLACED ( 182000 3000 ) N ;
+- repeater1 BUFx2_ASAP7_75t_L + PLACED ( 143000 30000 ) N ;
+- u_leaf_b.spill_reg_0 SDFHx1_ASAP7_75t_L + PLACED ( 145000 20000 ) N ;
+- u_leaf_b.spill_reg_1 SDFHx1_ASAP7_75t_L + PLACED ( 150000 30000 ) N ;
+- u_hub_control.spill_reg SDFHx1_ASAP7_75t_L + PLACED ( 145000 40000 ) N ;
+- repeater2 BUFx2_ASAP7_75t_L + PLACED ( 250000 120000 ) N ;
+- output1 BUFx2_ASAP7_75t_L + PLACED ( 70000 145000 ) N ;
+END COMPONENTS
+END DESIGN
