@@ -107,7 +107,8 @@ set_clock_latency 0 [all_clocks]
 # Synthesis
 # ============================================================================
 # One percent of period is worth three percent of area down to the floor.
-synthesize -effort high -tradeoff 3
+# The stages guide the equivalence proof and leave the netlist as it is.
+synthesize -effort high -tradeoff 3 -stages $out_dir/stages
 
 write_netlist $out_dir/synth.v
 write_register_record $out_dir/registers.tsv
