@@ -103,9 +103,10 @@ Trace reset and a presented word               ``trace_tvalid`` falls at the fir
 Core reset and a presented word                The word stays presented until it transfers.
 Ring access to a domain in reset               The response has status 1 and the register is unchanged. The access
                                                is answered without a handshake.
-Ring access meeting the start of a reset of    The access completes before the reset or is answered with status 1.
-its target domain                              A write answered with status 1 may or may not have taken effect, and
-                                               can be repeated, because writes are idempotent.
+Ring access meeting the start of a reset of    The access completes before the reset, completes after it against the
+its target domain                              reset values, or is answered with status 1. A write answered with
+                                               status 1 may or may not have taken effect, and can be repeated,
+                                               because writes are idempotent.
 Counter read and counter increment in one      The read returns the value before or after the increment. Either
 cycle                                          order is allowed.
 Register write and its use in one cycle        The new value takes effect from the next cycle of the register's own

@@ -481,15 +481,20 @@ package mtu_model_pkg;
   // ==========================================================================
   // In-order matcher
   // ==========================================================================
-  // One per slice. Instructions taken by the slice are pushed in order. Each
-  // decoded record must match the oldest pending instruction with the same
-  // access, and the instructions passed over are gaps. The record's bits must
-  // equal the model's record for that instruction against the decoder's own
-  // reference.
+  // One per slice, told of every core cycle at the intake. An offered
+  // instruction is taken when none was taken in the cycle before, else it is
+  // dropped there. Each decoded record must match the oldest pending taken
+  // instruction with the same access, and the instructions passed over are
+  // gaps. The record's bits must equal the model's record for that
+  // instruction against the decoder's own reference.
   class mtu_record_matcher;
     string            name;
     mtu_instruction_t pending[$];
     int unsigned      pending_sequence[$];
+    mtu_instruction_t dropped[$];
+    int unsigned      offered;
+    int unsigned      intake_drops;
+    bit               taken_before;
     int unsigned      taken;
     int unsigned      delivered;
     int unsigned      gaps;
@@ -508,6 +513,10 @@ package mtu_model_pkg;
       pending.delete();
       pending_sequence.delete();
       skipped_sequence.delete();
+      dropped.delete();
+      offered       = 0;
+      intake_drops  = 0;
+      taken_before  = 1'b0;
       taken         = 0;
       delivered     = 0;
       gaps          = 0;
@@ -520,6 +529,27 @@ package mtu_model_pkg;
       pending.push_back(instruction);
       pending_sequence.push_back(taken);
       taken++;
+    endfunction
+
+    // One core cycle at the intake, with offered clear in a cycle that
+    // offers nothing (idle, empty mask, disabled or in reset). Returns 1 when
+    // the instruction is taken.
+    function bit intake(input mtu_instruction_t instruction, input bit offered_now);
+      bit taken_now;
+      taken_now    = offered_now && !taken_before;
+      taken_before = taken_now;
+      if (!offered_now)
+        return 1'b0;
+      offered++;
+      if (taken_now)
+        push(instruction);
+      else begin
+        intake_drops++;
+        dropped.push_back(instruction);
+        if (dropped.size() > 16)
+          void'(dropped.pop_front());
+      end
+      return taken_now;
     endfunction
 
     function int pending_count();
@@ -546,6 +576,12 @@ package mtu_model_pkg;
         mismatches++;
         last_error = $sformatf("%s: record %0d (%s) rebuilds to base %h and matches no pending instruction",
                                name, record.stream_index, mtu_describe(record.record), record.base);
+        foreach (dropped[position])
+          if (found < 0 && mtu_same_access(dropped[position], record.warp, record.op, record.mask,
+                                           record.address))
+            found = position;
+        if (found >= 0)
+          last_error = {last_error, ", but one offered right after a taken one, which the intake drops"};
         if (pending.size() > 0)
           last_error = {last_error, $sformatf("; next pending %0d is warp %0d op %h mask %08h base %h",
                                               pending_sequence[0], pending[0].warp, pending[0].op,

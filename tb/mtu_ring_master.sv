@@ -79,6 +79,7 @@ module mtu_ring_master #(
   logic [12:0] outstanding_tag;
   logic        response_arrived;
   logic [63:0] response_flit;
+  realtime     response_time;
   logic [12:0] next_tag;
   string       name;
   bit          verbose;
@@ -91,6 +92,7 @@ module mtu_ring_master #(
     outstanding_tag  = '0;
     response_arrived = 1'b0;
     response_flit    = '0;
+    response_time    = 0.0;
     next_tag         = 13'h0100;
     name             = "ring";
     verbose          = 1'b0;
@@ -133,6 +135,7 @@ module mtu_ring_master #(
         expected_pass.delete(found);
       else if (outstanding && receive_data[49] === 1'b1 && receive_data[63:51] === outstanding_tag) begin
         response_flit    = receive_data;
+        response_time    = $realtime;
         response_arrived = 1'b1;
         outstanding      = 1'b0;
         if (verbose)

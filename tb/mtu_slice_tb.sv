@@ -15,6 +15,7 @@ module mtu_slice_tb;
   localparam bit [7:0] INDEX_SEEN         = 8'h02;
   localparam bit [7:0] INDEX_ADMITTED     = 8'h03;
   localparam bit [7:0] INDEX_DROPS        = 8'h04;
+  localparam bit [7:0] INDEX_INTAKE_DROPS = 8'h05;
 
   localparam real RING_PERIOD_NS   = 5.0;
   localparam real WATCHDOG_NS      = 150000.0;
@@ -427,9 +428,29 @@ module mtu_slice_tb;
   mtu_record_matcher matcher;
   int                taken_tags[$];
   bit                tag_taken[int];
+  bit                tag_intake_dropped[int];
   bit                tag_delivered[int];
   longint            tag_cycle[int];
   int                next_tag;
+
+  // Intake counts at each core cycle, so that a counter read during traffic
+  // can be held to the count at a given time
+  typedef struct {
+    realtime     at;
+    int unsigned offered;
+    int unsigned intake_drops;
+  } count_sample_t;
+
+  count_sample_t count_history[$];
+
+  function automatic count_sample_t count_at(input realtime moment);
+    count_sample_t sample;
+    sample = count_history[0];
+    foreach (count_history[position])
+      if (count_history[position].at <= moment)
+        sample = count_history[position];
+    return sample;
+  endfunction
 
   function automatic bit [255:0] valid_bits_mask(input bit [8:0] count);
     return {256{1'b1}} >> (9'd256 - count);
@@ -506,6 +527,7 @@ module mtu_slice_tb;
     core_step_t step;
     bit         reset_next;
     bit         ready;
+    bit         offered;
     bit         taken;
 
     core_cycle++;
@@ -544,14 +566,19 @@ module mtu_slice_tb;
     chunk_restart <= step.restart;
     core_rst_n    <= !step.reset;
 
-    taken = step.instruction.valid && step.instruction.mask != '0 && enable_state && !reset_next;
+    offered = step.instruction.valid && step.instruction.mask != '0 && enable_state && !reset_next;
+    taken   = matcher.intake(step.instruction, offered);
     if (taken) begin
-      matcher.push(step.instruction);
       taken_tags.push_back(step.tag);
       last_taken_cycle = core_cycle;
       if (step.tag >= 0)
         tag_taken[step.tag] = 1'b1;
     end
+    else if (offered && step.tag >= 0)
+      tag_intake_dropped[step.tag] = 1'b1;
+    count_history.push_back('{$realtime, matcher.offered, matcher.intake_drops});
+    if (count_history.size() > 400)
+      void'(count_history.pop_front());
     if (step.tag >= 0)
       tag_cycle[step.tag] = core_cycle;
 
@@ -602,11 +629,13 @@ module mtu_slice_tb;
       ring_monitor_enable = 1'b1;
   end
 
+  // The synchronized reset acts at the third ring edge of the raw reset, and
+  // the output flop is clear from that edge on.
   always @(negedge ring_clk) begin
     if (ring_judged) begin
       if ($isunknown(ring_out_valid))
         fail("ring_out_valid is unknown");
-      if (ring_reset_history[0] && ring_reset_history[1] && ring_out_valid !== 1'b0)
+      if (ring_reset_history[0] && ring_out_valid !== 1'b0)
         fail("ring_out_valid is 1 during the ring reset");
       if (ring_out_valid === 1'b1 && $isunknown(ring_out_data))
         fail("ring_out_data is unknown");
@@ -642,6 +671,14 @@ module mtu_slice_tb;
   function automatic void idle(input int cycles);
     for (int cycle = 0; cycle < cycles; cycle++)
       offer_step(stimulus.idle_instruction(), 1'b0, 1'b0);
+  endfunction
+
+  // Offered with an idle cycle behind it, so that the next one is taken too
+  function automatic int offer_alone(input mtu_instruction_t instruction);
+    int tag;
+    tag = offer(instruction);
+    idle(1);
+    return tag;
   endfunction
 
   task automatic core_wait(input int cycles);
@@ -762,12 +799,15 @@ module mtu_slice_tb;
     ring_transaction(write, index, data, status, unused);
   endtask
 
-  // Counters against the stream. Seen equals admitted plus drops, and every
-  // record not delivered is a drop or was discarded by a restart.
+  // Counters against the stream. Seen counts every offered instruction and
+  // equals admitted plus intake drops plus admission drops, the intake drops
+  // are the instructions offered right after a taken one, and every taken
+  // record not delivered is an admission drop or was discarded by a restart.
   task automatic check_accounting(input string label);
     bit [31:0]   seen;
     bit [31:0]   admitted;
     bit [31:0]   drops;
+    bit [31:0]   intake_drops;
     int unsigned discarded;
     void'(matcher.close_gaps());
     if (decoder.pending_bits() != 0)
@@ -776,14 +816,20 @@ module mtu_slice_tb;
     reg_read(INDEX_SEEN, seen);
     reg_read(INDEX_ADMITTED, admitted);
     reg_read(INDEX_DROPS, drops);
+    reg_read(INDEX_INTAKE_DROPS, intake_drops);
     discarded = admitted - matcher.delivered;
-    $display("%s: taken %0d seen %0d admitted %0d drops %0d delivered %0d gaps %0d restarts %0d",
-             label, matcher.taken, seen, admitted, drops, matcher.delivered, matcher.gaps,
+    $display("%s: offered %0d taken %0d seen %0d intake drops %0d admitted %0d drops %0d", label,
+             matcher.offered, matcher.taken, seen, intake_drops, admitted, drops);
+    $display("%s: delivered %0d gaps %0d restarts %0d", label, matcher.delivered, matcher.gaps,
              restarts_in_epoch);
-    if (seen != matcher.taken)
-      fail($sformatf("%s: seen is %0d, the slice took %0d", label, seen, matcher.taken));
-    if (seen != admitted + drops)
-      fail($sformatf("%s: seen %0d is not admitted %0d plus drops %0d", label, seen, admitted, drops));
+    if (seen != matcher.offered)
+      fail($sformatf("%s: seen is %0d, %0d instructions were offered", label, seen, matcher.offered));
+    if (intake_drops != matcher.intake_drops)
+      fail($sformatf("%s: intake_drops is %0d, %0d instructions met a busy intake", label, intake_drops,
+                     matcher.intake_drops));
+    if (seen != admitted + intake_drops + drops)
+      fail($sformatf("%s: seen %0d is not admitted %0d plus intake drops %0d plus drops %0d", label, seen,
+                     admitted, intake_drops, drops));
     if (admitted < matcher.delivered)
       fail($sformatf("%s: admitted %0d is below delivered %0d", label, admitted, matcher.delivered));
     else if (restarts_in_epoch == 0 && discarded != 0)
@@ -809,48 +855,91 @@ module mtu_slice_tb;
                      tag_cycle[tag]));
   endtask
 
-  task automatic expect_not_taken(input int tag, input string label);
-    if (tag_taken.exists(tag))
-      fail($sformatf("%s: instruction %0d was taken", label, tag));
+  task automatic expect_not_offered(input int tag, input string label);
+    if (tag_taken.exists(tag) || tag_intake_dropped.exists(tag))
+      fail($sformatf("%s: instruction %0d was offered", label, tag));
+  endtask
+
+  task automatic expect_intake_dropped(input int tag, input string label);
+    if (!tag_intake_dropped.exists(tag))
+      fail($sformatf("%s: instruction %0d offered at cycle %0d did not meet a busy intake", label, tag,
+                     tag_cycle[tag]));
+  endtask
+
+  // Delivered unless it met a busy intake
+  task automatic expect_delivered_or_busy(input int tag, input string label);
+    if (!tag_intake_dropped.exists(tag))
+      expect_delivered(tag, label);
   endtask
 
   // ==========================================================================
   // Runs
   // ==========================================================================
-  // One instruction a cycle over every warp, mixed forms, mild back-pressure
+  // Counter read during traffic. The snapshot is taken before the
+  // acknowledge, which crosses into the ring domain through two flops ahead
+  // of the node's output flop, so the response arrives at least three ring
+  // cycles after it. The count read lies between the count when the request
+  // was sent and the count three ring cycles before the response.
+  task automatic read_during_traffic(input bit [7:0] index);
+    bit [31:0]     value;
+    int unsigned   lowest;
+    count_sample_t latest;
+    lowest = (index == INDEX_SEEN) ? matcher.offered : matcher.intake_drops;
+    reg_read(index, value);
+    latest = count_at(ring_master.response_time - 3.0 * RING_PERIOD_NS);
+    if (value < lowest || value > ((index == INDEX_SEEN) ? latest.offered : latest.intake_drops))
+      fail($sformatf("register %0h read %0d during traffic, outside %0d to %0d", index, value, lowest,
+                     (index == INDEX_SEEN) ? latest.offered : latest.intake_drops));
+  endtask
+
+  // One instruction offered a cycle over every warp, mixed forms, mild
+  // back-pressure. Every other one is taken.
   task automatic run_workload();
     bit [31:0] seen_before;
     bit [31:0] seen_after;
-    bit [31:0] seen_during;
+    bit [31:0] intake_before;
+    bit [31:0] intake_after;
+    bit [31:0] taken;
     int        window;
-    longint    taken_at_issue;
-    longint    taken_at_answer;
+    int        first_tag;
+    int        last_tag;
+    longint    window_cycles;
     real       figure;
 
     reg_read(INDEX_SEEN, seen_before);
+    reg_read(INDEX_INTAKE_DROPS, intake_before);
     window        = 2400;
     ready_mode    = READY_RANDOM;
     ready_percent = 85;
     for (int index = 0; index < window; index++) begin
       bit [8:0] warp;
-      warp = (index < 512) ? 9'(index * 173 + 29) : 9'(stimulus.random32());
-      void'(offer(stimulus.workload(warp, 5)));
+      warp     = (index < 1024) ? 9'((index / 2) * 173 + 29) : 9'(stimulus.random32());
+      last_tag = offer(stimulus.workload(warp, 5));
+      if (index == 0)
+        first_tag = last_tag;
     end
 
-    // counter read while the traffic runs
-    core_wait(600);
-    taken_at_issue = matcher.taken;
-    reg_read(INDEX_SEEN, seen_during);
-    taken_at_answer = matcher.taken;
-    if (longint'(seen_during) < taken_at_issue || longint'(seen_during) > taken_at_answer)
-      fail($sformatf("seen read %0d during traffic, outside %0d to %0d", seen_during, taken_at_issue,
-                     taken_at_answer));
+    // counter reads while the traffic runs, at several phases
+    core_wait(500);
+    for (int index = 0; index < 4; index++) begin
+      core_wait(17 + 23 * index);
+      read_during_traffic(INDEX_SEEN);
+      read_during_traffic(INDEX_INTAKE_DROPS);
+    end
 
+    // lanes per cycle over the window of consecutive offers
     wait_steps_done();
     reg_read(INDEX_SEEN, seen_after);
+    reg_read(INDEX_INTAKE_DROPS, intake_after);
+    window_cycles = tag_cycle[last_tag] - tag_cycle[first_tag] + 1;
+    taken         = (seen_after - seen_before) - (intake_after - intake_before);
+    if (window_cycles != longint'(window))
+      fail($sformatf("%0d instructions took %0d cycles to offer", window, window_cycles));
     if (seen_after - seen_before != 32'(window))
-      fail($sformatf("the slice took %0d of %0d instructions", seen_after - seen_before, window));
-    figure = 32.0 * real'(seen_after - seen_before) / real'(window);
+      fail($sformatf("the slice saw %0d of %0d instructions", seen_after - seen_before, window));
+    if (taken != 32'(window / 2))
+      fail($sformatf("the slice took %0d of %0d instructions offered in consecutive cycles", taken, window));
+    figure = 32.0 * real'(taken) / real'(window_cycles);
     $display("FIGURE classified_lanes_per_cycle %0.2f", figure);
 
     drain();
@@ -873,14 +962,24 @@ module mtu_slice_tb;
     return stimulus.build_list(warp, op, mask, base, o1, o2, o3, 48'd0);
   endfunction
 
+  int busy_tags[$];
+
+  // The next instruction follows after distance cycles, so a distance of 1
+  // puts it into the intake's busy cycle
   task automatic directed(input mtu_instruction_t instruction, input bit [1:0] form,
-                          input int length_code, input string label, input int gap);
+                          input int length_code, input string label, input int distance);
     string message;
     message = stimulus.expect_form(instruction, form, length_code, label);
     if (message != "")
       fail(message);
     directed_tags.push_back(offer(instruction));
-    idle(gap);
+    idle(distance - 1);
+  endtask
+
+  // Offered in the cycle after a taken one, so dropped at the intake
+  task automatic directed_busy(input mtu_instruction_t instruction, input int distance);
+    busy_tags.push_back(offer(instruction));
+    idle(distance - 1);
   endtask
 
   task automatic run_forms();
@@ -893,19 +992,19 @@ module mtu_slice_tb;
 
     // stride form
     directed(make_stride(9'd1, 4'h2, 32'hffff_ffff, 48'h1234_5678_9000, 48'd4),
-             FORM_STRIDE, 3, "stride +4", 1);
+             FORM_STRIDE, 3, "stride +4", 2);
     directed(make_stride(9'd1, 4'h2, 32'hffff_ffff, 48'h1234_5678_9010, 48'd4),
-             FORM_STRIDE, 0, "stride +4 again", 1);
+             FORM_STRIDE, 0, "stride +4 again", 2);
     directed(make_stride(9'd2, 4'h7, 32'h8421_8421, 48'h0000_0000_0400, -48'd8),
-             FORM_STRIDE, 1, "stride -8", 2);
+             FORM_STRIDE, 1, "stride -8", 3);
     directed(make_stride(9'd3, 4'h1, 32'h0f0f_0f0f, 48'h0000_0000_0050, 48'd0),
-             FORM_STRIDE, 0, "stride 0", 0);
+             FORM_STRIDE, 0, "stride 0", 2);
     directed(make_stride(9'd3, 4'h1, 32'h0f0f_0f0f, 48'h0000_0000_0050, 48'd0),
-             FORM_STRIDE, 0, "stride 0 again", 0);
+             FORM_STRIDE, 0, "stride 0 again", 2);
     directed(make_stride(9'd4, 4'h3, 32'h0000_0007, 48'h0000_8000_0000, 48'd32767),
-             FORM_STRIDE, 3, "stride 32767", 0);
+             FORM_STRIDE, 3, "stride 32767", 2);
     directed(make_stride(9'd5, 4'h3, 32'h0000_0f00, 48'h0000_8000_0000, -48'd32768),
-             FORM_STRIDE, -1, "stride -32768", 0);
+             FORM_STRIDE, -1, "stride -32768", 2);
     directed(make_stride(9'd6, 4'h3, 32'h0000_0003, 48'h0000_0000_1000, 48'd32768),
              FORM_RAW, 1, "stride 32768 n 2", 12);
     directed(make_stride(9'd6, 4'h0, 32'h0000_0007, 48'h0000_0000_1000, 48'd32768),
@@ -913,35 +1012,35 @@ module mtu_slice_tb;
     directed(make_stride(9'd7, 4'h0, 32'h0000_0003, 48'h0000_0001_0000, -48'd32769),
              FORM_RAW, 2, "stride -32769", 12);
     directed(make_stride(9'd8, 4'h3, 32'h0000_000f, 48'h0000_0000_0800, 48'd16),
-             FORM_STRIDE, 1, "stride 16 below 64 z", 0);
+             FORM_STRIDE, 1, "stride 16 below 64 z", 2);
     directed(make_stride(9'd9, 4'h0, 32'h0001_0001, 48'h0000_0000_0800, 48'd100),
-             FORM_STRIDE, 1, "two lanes", 0);
+             FORM_STRIDE, 1, "two lanes", 2);
     directed(make_stride(9'd10, 4'h2, 32'hffff_ffff, top - 48'd40, 48'd16),
-             FORM_STRIDE, 0, "stride wrapping up", 0);
+             FORM_STRIDE, 0, "stride wrapping up", 2);
     directed(make_stride(9'd11, 4'h3, 32'hffff_ffff, 48'd24, -48'd8),
-             FORM_STRIDE, 0, "stride wrapping down", 0);
+             FORM_STRIDE, 0, "stride wrapping down", 2);
     directed(make_stride(9'd12, 4'h1, 32'h0000_0003, 48'h7fff_0000_0000, -48'd4),
-             FORM_STRIDE, 3, "stride -4 n 2", 0);
+             FORM_STRIDE, 3, "stride -4 n 2", 2);
 
     // bitmap form at each size code
     directed(make_list(9'd20, 4'h0, 32'h0000_000f, 48'h10, 48'd4, 48'd8, 48'd13),
-             FORM_BITMAP, 0, "almost stride", 0);
+             FORM_BITMAP, 0, "almost stride", 2);
     directed(make_list(9'd21, 4'h4, 32'h0000_000f, 48'h20, 48'd1, 48'd5, 48'd63),
-             FORM_BITMAP, 0, "bitmap z 1", 0);
+             FORM_BITMAP, 0, "bitmap z 1", 2);
     directed(make_list(9'd22, 4'h5, 32'h0000_000f, 48'h30, 48'd2, 48'd10, 48'd126),
-             FORM_BITMAP, 0, "bitmap z 2", 0);
+             FORM_BITMAP, 0, "bitmap z 2", 2);
     directed(make_list(9'd23, 4'ha, 32'h8000_0007, 48'h40, 48'd12, 48'd160, 48'd252),
-             FORM_BITMAP, 0, "bitmap z 4", 0);
+             FORM_BITMAP, 0, "bitmap z 4", 2);
     directed(make_list(9'd24, 4'hf, 32'h0001_0103, 48'h50, 48'd8, 48'd24, 48'd504),
-             FORM_BITMAP, 0, "bitmap z 8", 0);
+             FORM_BITMAP, 0, "bitmap z 8", 2);
     directed(stimulus.build_bitmap(9'd25, 4'h3, 32'hffff_ffff, 48'h1_0000),
-             FORM_BITMAP, 2, "bitmap all lanes", 0);
+             FORM_BITMAP, 2, "bitmap all lanes", 2);
     directed(stimulus.build_bitmap(9'd26, 4'h0, 32'hffff_ffff, top - 48'd20),
-             FORM_BITMAP, 0, "bitmap wrapping", 0);
+             FORM_BITMAP, 0, "bitmap wrapping", 2);
     directed(make_list(9'd27, 4'h3, 32'h0000_0007, 48'h60, 48'd8, 48'd512, 0),
              FORM_RAW, 0, "offset 64 z", 12);
     directed(make_list(9'd27, 4'h3, 32'h0000_0007, 48'h60, 48'd8, 48'd504, 0),
-             FORM_BITMAP, 0, "offset 63 z", 0);
+             FORM_BITMAP, 0, "offset 63 z", 2);
 
     // misaligned and out-of-order lanes
     directed(make_list(9'd28, 4'h2, 32'h0000_0007, 48'h70, 48'd4, 48'd9, 0),
@@ -956,64 +1055,94 @@ module mtu_slice_tb;
              FORM_RAW, 1, "lane below base", 12);
     directed(stimulus.build_raw(9'd33, 4'h3, 32'hffff_ffff, top), FORM_RAW, 0, "raw all lanes", 12);
 
+    // Ranks 2 to 31 in turn: the stride broken only above bit 16 of the
+    // step to rank k, o(k) at 64 z and at 63 z behind a stride of z, and o(k)
+    // equal to o(k-1)
+    for (int rank = 2; rank < 32; rank++) begin
+      bit [1535:0] offsets;
+      bit [31:0]   mask;
+      mask    = 32'hffff_ffff >> (31 - rank);
+      offsets = '0;
+      for (int k = 1; k < 32; k++)
+        offsets[48*k +: 48] = 48'(k * (rank + 3)) + ((k >= rank) ? 48'd1 << (17 + rank % 31) : 48'd0);
+      directed(stimulus.build(9'(200 + rank), 4'h1, 32'hffff_ffff, stimulus.random48(), offsets),
+               FORM_RAW, -1, "step broken above bit 16", 12);
+      for (int k = 1; k < rank; k++)
+        offsets[48*k +: 48] = 48'(k * 8);
+      offsets[48*rank +: 48] = 48'd512;
+      directed(stimulus.build(9'(240 + rank), 4'h3, mask, stimulus.random48(), offsets),
+               FORM_RAW, -1, "o(k) at 64 z", 12);
+      offsets[48*rank +: 48] = 48'd504;
+      directed(stimulus.build(9'(240 + rank), 4'h3, mask, stimulus.random48(), offsets),
+               FORM_BITMAP, -1, "o(k) at 63 z", 2);
+      offsets[48*rank +: 48] = offsets[48*(rank-1) +: 48];
+      directed(stimulus.build(9'(280 + rank), 4'h3, mask, stimulus.random48(), offsets),
+               FORM_RAW, -1, "o(k) equal to o(k-1)", 12);
+    end
+
     // single lanes and every base delta length
     warp = 9'd40;
-    directed(make_stride(warp, 4'h2, 32'h0000_0001, 48'h0000_4000_0000, 0), FORM_STRIDE, 2, "lane 0", 0);
-    directed(make_stride(warp, 4'h2, 32'h8000_0000, 48'h0000_4000_007f, 0), FORM_STRIDE, 0, "delta 127", 0);
-    directed(make_stride(warp, 4'h2, 32'h0002_0000, 48'h0000_4000_00ff, 0), FORM_STRIDE, 1, "delta 128", 0);
-    directed(make_stride(warp, 4'h2, 32'h0000_0400, 48'h0000_4000_007f, 0), FORM_STRIDE, 0, "delta -128", 0);
-    directed(make_stride(warp, 4'h2, 32'h0000_0001, 48'h0000_3fff_fffe, 0), FORM_STRIDE, 1, "delta -129", 0);
-    directed(make_stride(warp, 4'h6, 32'h0000_0001, 48'h0000_4000_7ffd, 0), FORM_STRIDE, 1, "delta 32767", 0);
-    directed(make_stride(warp, 4'h6, 32'h0000_0001, 48'h0000_4000_fffd, 0), FORM_STRIDE, 2, "delta 32768", 0);
+    directed(make_stride(warp, 4'h2, 32'h0000_0001, 48'h0000_4000_0000, 0), FORM_STRIDE, 2, "lane 0", 2);
+    directed(make_stride(warp, 4'h2, 32'h8000_0000, 48'h0000_4000_007f, 0), FORM_STRIDE, 0, "delta 127", 2);
+    directed(make_stride(warp, 4'h2, 32'h0002_0000, 48'h0000_4000_00ff, 0), FORM_STRIDE, 1, "delta 128", 2);
+    directed(make_stride(warp, 4'h2, 32'h0000_0400, 48'h0000_4000_007f, 0), FORM_STRIDE, 0, "delta -128", 2);
+    directed(make_stride(warp, 4'h2, 32'h0000_0001, 48'h0000_3fff_fffe, 0), FORM_STRIDE, 1, "delta -129", 2);
+    directed(make_stride(warp, 4'h6, 32'h0000_0001, 48'h0000_4000_7ffd, 0), FORM_STRIDE, 1, "delta 32767", 2);
+    directed(make_stride(warp, 4'h6, 32'h0000_0001, 48'h0000_4000_fffd, 0), FORM_STRIDE, 2, "delta 32768", 2);
     directed(make_stride(warp, 4'h6, 32'h0000_0001, 48'h0000_4000_7ffd, 0),
-             FORM_STRIDE, 1, "delta -32768", 0);
+             FORM_STRIDE, 1, "delta -32768", 2);
     directed(make_stride(warp, 4'h6, 32'h0000_0001, 48'h0000_3fff_fffc, 0),
-             FORM_STRIDE, 2, "delta -32769", 0);
+             FORM_STRIDE, 2, "delta -32769", 2);
     directed(make_stride(warp, 4'h9, 32'h0000_0001, 48'h0000_bfff_fffb, 0),
-             FORM_STRIDE, 2, "delta 2^31-1", 0);
-    directed(make_stride(warp, 4'h9, 32'h0000_0001, 48'h0001_3fff_fffb, 0), FORM_STRIDE, 3, "delta 2^31", 0);
-    directed(make_stride(warp, 4'h9, 32'h0000_0001, 48'h0000_bfff_fffb, 0), FORM_STRIDE, 2, "delta -2^31", 0);
+             FORM_STRIDE, 2, "delta 2^31-1", 2);
+    directed(make_stride(warp, 4'h9, 32'h0000_0001, 48'h0001_3fff_fffb, 0), FORM_STRIDE, 3, "delta 2^31", 2);
+    directed(make_stride(warp, 4'h9, 32'h0000_0001, 48'h0000_bfff_fffb, 0), FORM_STRIDE, 2, "delta -2^31", 2);
     directed(make_stride(warp, 4'h9, 32'h0000_0001, 48'h0000_3fff_fffa, 0),
-             FORM_STRIDE, 3, "delta -2^31-1", 0);
+             FORM_STRIDE, 3, "delta -2^31-1", 2);
     directed(make_stride(warp, 4'hc, 32'h0000_0001, 48'h8000_3fff_fff9, 0),
-             FORM_STRIDE, 3, "delta 2^47-1", 0);
-    directed(make_stride(warp, 4'hc, 32'h0000_0001, 48'h0000_3fff_fff9, 0), FORM_STRIDE, 3, "delta -2^47", 0);
-    directed(make_stride(warp, 4'hc, 32'h0000_0001, 48'h0000_3fff_fff9, 0), FORM_STRIDE, 0, "delta 0", 0);
-    directed(make_stride(9'd41, 4'hd, 32'h0000_0200, top, 0), FORM_STRIDE, 0, "delta -1 from zero", 0);
+             FORM_STRIDE, 3, "delta 2^47-1", 2);
+    directed(make_stride(warp, 4'hc, 32'h0000_0001, 48'h0000_3fff_fff9, 0), FORM_STRIDE, 3, "delta -2^47", 2);
+    directed(make_stride(warp, 4'hc, 32'h0000_0001, 48'h0000_3fff_fff9, 0), FORM_STRIDE, 0, "delta 0", 2);
+    directed(make_stride(9'd41, 4'hd, 32'h0000_0200, top, 0), FORM_STRIDE, 0, "delta -1 from zero", 2);
 
     // every opcode on one warp
     for (int op = 0; op < 16; op++)
       directed(make_stride(9'd50, 4'(op), 32'h00ff_ff00, 48'h2_0000 + 48'(op * 64), 48'(op + 1)),
-               FORM_STRIDE, -1, "opcode", 0);
+               FORM_STRIDE, -1, "opcode", 2);
 
-    // instructions that are not taken
+    // Instructions that are not offered, each right after a taken one. They
+    // leave the intake free, so the one after them is taken.
+    directed(make_stride(9'd61, 4'h1, 32'h0000_0f0f, 48'h300, 48'd2), FORM_STRIDE, 1, "before empty mask", 1);
     instruction      = stimulus.build_stride(9'd60, 4'h0, 32'h0, 48'h100, 48'd4);
     tag              = offer(instruction);
-    idle(1);
+    directed(make_stride(9'd61, 4'h1, 32'h0000_0f0f, 48'h340, 48'd2), FORM_STRIDE, 0, "after empty mask", 1);
     instruction      = stimulus.build_stride(9'd60, 4'h0, 32'hffff_ffff, 48'h100, 48'd4);
     instruction.valid = 1'b0;
     offer_step(instruction, 1'b0, 1'b0);
-    idle(1);
+    directed(make_stride(9'd60, 4'h0, 32'hffff_ffff, 48'h100, 48'd4), FORM_STRIDE, 1, "after invalid", 2);
 
-    // random cases against the model, back to back
+    // random cases against the model, two and three cycles apart
     for (int index = 0; index < 150; index++) begin
       instruction = stimulus.workload(9'(stimulus.random_range(64, 127)), 0);
-      directed(instruction, stimulus.form_of(instruction), -1, "random", stimulus.random_range(0, 1));
+      directed(instruction, stimulus.form_of(instruction), -1, "random", stimulus.random_range(2, 3));
     end
 
     drain();
     foreach (directed_tags[index])
       expect_delivered(directed_tags[index], "forms");
-    expect_not_taken(tag, "forms: empty mask");
+    expect_not_offered(tag, "forms: empty mask");
     check_accounting("forms");
   endtask
 
-  // Records of one warp at distances 1 to 4
+  // Records of one warp at distances 2 to 6, and instructions offered right
+  // after a taken one
   task automatic run_back_to_back();
     mtu_instruction_t instruction;
     bit [8:0]  warp;
     bit [8:0]  others[4];
+    bit [8:0]  chosen;
     bit [47:0] base;
+    int        mix_tags[$];
 
     warp      = 9'h0a5;
     others[0] = warp ^ 9'h004;
@@ -1022,49 +1151,50 @@ module mtu_slice_tb;
     others[3] = warp ^ 9'h0fc;
     base      = 48'h0000_1234_0000;
 
-    // consecutive cycles, stride changing
+    // One warp offered in every cycle, stride changing. Every other
+    // instruction is taken, and each record codes against the one two cycles
+    // before it, not against the dropped one between.
     for (int step = 0; step < 8; step++) begin
       base = base + 48'(stimulus.random_range(1, 100));
       case (step % 4)
         0, 1:    directed(stimulus.build_stride(warp, 4'h2, 32'hffff_ffff, base, 48'(4 * (step + 1))),
-                          FORM_STRIDE, -1, "distance 1", 0);
+                          FORM_STRIDE, -1, "distance 2", 1);
         2:       directed(stimulus.build_bitmap(warp, 4'h2, 32'h0000_ffff, base),
-                          FORM_BITMAP, -1, "distance 1 bitmap", 0);
+                          FORM_BITMAP, -1, "distance 2 bitmap", 1);
         default: directed(stimulus.build_stride(warp, 4'h2, 32'h0000_00ff, base, 48'(4 * step)),
-                          FORM_STRIDE, -1, "distance 1", 0);
+                          FORM_STRIDE, -1, "distance 2", 1);
       endcase
+      directed_busy(stimulus.build_stride(warp, 4'h2, 32'hffff_ffff, base + 48'd8, 48'(4 * step + 12)), 1);
     end
     idle(10);
 
-    // distances 2 to 4 through warps that share the bank or the row
-    for (int distance = 2; distance <= 4; distance++) begin
+    // Distances 2 to 6. The cycle after each taken instruction holds one
+    // that is dropped at the intake, and the others hold records of warps
+    // that share the bank or the row, or nothing.
+    for (int distance = 2; distance <= 6; distance++) begin
       for (int repeat_index = 0; repeat_index < 4; repeat_index++) begin
         base = base + 48'(stimulus.random_range(1, 60));
         directed(make_stride(warp, 4'h3, 32'h0000_ffff, base, 48'(8 + repeat_index)),
-                 FORM_STRIDE, -1, "distance", 0);
-        for (int other = 0; other < distance - 1; other++)
-          directed(make_stride(others[(other + repeat_index) % 4], 4'h3, 32'h0000_000f,
-                                base + 48'(other * 64 + 4096), 48'(2 + other)),
-                 FORM_STRIDE, -1, "between", 0);
+                 FORM_STRIDE, -1, "distance", 1);
+        for (int position = 1; position < distance; position++) begin
+          chosen = others[(position + repeat_index) % 4];
+          if (position % 2 == 1)
+            directed_busy(make_stride((position == 1) ? warp : chosen, 4'h3, 32'h0000_00ff,
+                                      base + 48'(position * 32 + 8192), 48'd24), 1);
+          else if (position < distance - 1)
+            directed(make_stride(chosen, 4'h3, 32'h0000_000f, base + 48'(position * 64 + 4096),
+                                 48'(2 + position)),
+                     FORM_STRIDE, -1, "between", 1);
+          else
+            idle(1);
+        end
       end
       idle(10);
     end
 
-    // warp, warp, other warp, warp, forwarded from D3 alone
-    for (int repeat_index = 0; repeat_index < 4; repeat_index++) begin
-      base = base + 48'd17;
-      directed(make_stride(warp, 4'h1, 32'h00ff_00ff, base, 48'd2), FORM_STRIDE, -1, "pair", 0);
-      directed(make_stride(warp, 4'h1, 32'h00ff_00ff, base + 48'd3, 48'd6), FORM_STRIDE, -1, "pair", 0);
-      directed(make_stride(others[repeat_index], 4'h1, 32'h1, base + 48'h10000, 0),
-               FORM_STRIDE, -1, "pair other", 0);
-      directed(make_stride(warp, 4'h1, 32'h00ff_00ff, base + 48'd5, 48'd6), FORM_STRIDE, -1, "pair", 0);
-    end
-    idle(10);
-
-    // random mix of five related warps, one instruction a cycle
+    // random mix of five related warps, offered in runs of consecutive cycles
     for (int index = 0; index < 600; index++) begin
-      bit [8:0] chosen;
-      int       pick;
+      int pick;
       pick   = stimulus.random_range(0, 4);
       chosen = (pick == 4) ? warp : others[pick];
       base   = stimulus.warp_base[chosen] + 48'(stimulus.random_range(1, 200));
@@ -1075,18 +1205,25 @@ module mtu_slice_tb;
       else
         instruction = stimulus.build_stride(chosen, 4'(stimulus.random32()), stimulus.random_mask(), base,
                                             48'(stimulus.random_range(0, 3) * 4));
-      directed(instruction, stimulus.form_of(instruction), -1, "mix", 0);
+      mix_tags.push_back(offer(instruction));
+      if (stimulus.chance(35))
+        idle(stimulus.random_range(1, 2));
     end
 
     drain();
     foreach (directed_tags[index])
       expect_delivered(directed_tags[index], "back_to_back");
+    foreach (busy_tags[index])
+      expect_intake_dropped(busy_tags[index], "back_to_back");
+    foreach (mix_tags[index])
+      expect_delivered_or_busy(mix_tags[index], "back_to_back mix");
     check_accounting("back_to_back");
   endtask
 
   // Raw records back to back, and raw records among short ones
   task automatic run_raw_burst();
     int        burst[$];
+    int        busy[$];
     int        tag;
     bit [8:0]  warp;
     bit [47:0] base;
@@ -1095,29 +1232,37 @@ module mtu_slice_tb;
 
     warp = 9'h1c3;
 
-    // burst of raw records, the second to the fifth meeting the first in D2 to B
+    // Burst of raw records offered in every cycle. Every other one is taken,
+    // and the second and third taken meet the first in D3 and B.
     void'(offer(stimulus.build_stride(warp, 4'h3, 32'hffff_ffff, 48'h0000_7777_0000, 48'd8)));
     idle(12);
-    for (int index = 0; index < 14; index++) begin
+    for (int index = 0; index < 28; index++) begin
       base = 48'h0000_7777_0000 + 48'(index * 4096);
       tag  = offer(stimulus.build_raw((index % 3 == 0) ? warp : 9'(index), 4'h3, 32'hffff_ffff, base));
-      burst.push_back(tag);
+      if (index % 2 == 0)
+        burst.push_back(tag);
+      else
+        busy.push_back(tag);
     end
-    void'(offer(stimulus.build_stride(warp, 4'h3, 32'hffff_ffff, 48'h0000_7777_0040, 48'd8)));
-    void'(offer(stimulus.build_stride(warp, 4'h3, 32'h0000_00ff, 48'h0000_7777_0080, 48'd8)));
+    idle(1);
+    void'(offer_alone(stimulus.build_stride(warp, 4'h3, 32'hffff_ffff, 48'h0000_7777_0040, 48'd8)));
+    void'(offer_alone(stimulus.build_stride(warp, 4'h3, 32'h0000_00ff, 48'h0000_7777_0080, 48'd8)));
     drain();
     expect_delivered(burst[0], "raw burst: first raw");
-    for (int index = 1; index <= 4; index++)
+    for (int index = 1; index <= 2; index++)
       expect_dropped(burst[index], "raw burst: raw behind a reserved raw");
+    foreach (busy[index])
+      expect_intake_dropped(busy[index], "raw burst");
     check_accounting("raw_burst: burst");
 
-    // one full raw record and seven short ones behind it
+    // one full raw record and seven short ones behind it, two cycles apart
     for (int repeat_index = 0; repeat_index < 3; repeat_index++) begin
       int tags[$];
-      tags.push_back(offer(stimulus.build_raw(9'(repeat_index), 4'h2, 32'hffff_ffff, stimulus.random48())));
+      tags.push_back(offer_alone(stimulus.build_raw(9'(repeat_index), 4'h2, 32'hffff_ffff,
+                                                    stimulus.random48())));
       for (int index = 0; index < 7; index++)
-        tags.push_back(offer(make_stride(9'(100 + index), 4'h2, stimulus.random_mask(),
-                                         stimulus.random48(), 48'd4)));
+        tags.push_back(offer_alone(make_stride(9'(100 + index), 4'h2, stimulus.random_mask(),
+                                               stimulus.random48(), 48'd4)));
       idle(40);
       wait_steps_done();
       drain();
@@ -1128,10 +1273,10 @@ module mtu_slice_tb;
     // a small raw record in a long run of short records
     begin
       int tags[$];
-      tags.push_back(offer(stimulus.build_raw(9'd200, 4'h1, 32'h0000_000f, stimulus.random48())));
+      tags.push_back(offer_alone(stimulus.build_raw(9'd200, 4'h1, 32'h0000_000f, stimulus.random48())));
       for (int index = 0; index < 60; index++)
-        tags.push_back(offer(make_stride(9'(300 + index), 4'h1, stimulus.random_mask(),
-                                         stimulus.random48(), 48'd2)));
+        tags.push_back(offer_alone(make_stride(9'(300 + index), 4'h1, stimulus.random_mask(),
+                                               stimulus.random48(), 48'd2)));
       drain();
       foreach (tags[index])
         expect_delivered(tags[index], "small raw among short records");
@@ -1169,7 +1314,7 @@ module mtu_slice_tb;
     for (int index = 0; index < 2; index++) begin
       instruction   = make_stride(9'(key * 2 + index), 4'h2, 32'h0000_000f, 48'h10 * 48'(index + 1), 48'd4);
       expected_bits = expected_bits + stimulus.record_length(instruction, '0);
-      void'(offer(instruction));
+      void'(offer_alone(instruction));
     end
     transfers_before = transfers;
     wait_steps_done();
@@ -1228,7 +1373,7 @@ module mtu_slice_tb;
     reg_write(INDEX_FLUSH_CYCLES, 32'd300);
     transfers_before = transfers;
     for (int index = 0; index < 4; index++)
-      void'(offer(stimulus.build_bitmap(9'(30 + index), 4'h0, 32'hffff_ffff, stimulus.random48())));
+      void'(offer_alone(stimulus.build_bitmap(9'(30 + index), 4'h0, 32'hffff_ffff, stimulus.random48())));
     wait_steps_done();
     start = core_cycle;
     while (transfers == transfers_before && core_cycle - start < 400)
@@ -1265,6 +1410,7 @@ module mtu_slice_tb;
   task automatic run_restart();
     int        first_after;
     int        tags_after[$];
+    int        warp_tags[$];
     bit [31:0] drops_before;
     bit [31:0] drops_after;
     int        lengths[4];
@@ -1277,23 +1423,35 @@ module mtu_slice_tb;
     void'(offer(stimulus.build_stride(warp, 4'h2, 32'h0000_00ff, 48'h5555_0000, 48'd20)));
     drain();
 
+    // Instructions are offered in every cycle through the restart, so every
+    // other one is taken and about half the restart's cycles bring a record
+    // to D1.
     for (int index = 0; index < 4; index++) begin
       reg_read(INDEX_DROPS, drops_before);
-      restart_window(lengths[index], 30, 0, first_after);
-      tags_after.push_back(offer(stimulus.build_bitmap(warp, 4'h2, 32'h0000_000f, 48'h5555_0100)));
-      tags_after.push_back(offer(stimulus.build_stride(warp, 4'h2, 32'h0000_00ff, 48'h5555_0200, 48'd20)));
-      tags_after.push_back(offer(stimulus.build_stride(warp, 4'h2, 32'h0000_00ff, 48'h5555_0300, 48'd20)));
+      restart_window(lengths[index], 30, 2, first_after);
+      idle(1);
+      warp_tags.push_back(offer_alone(stimulus.build_bitmap(warp, 4'h2, 32'h0000_000f, 48'h5555_0100)));
+      warp_tags.push_back(offer_alone(stimulus.build_stride(warp, 4'h2, 32'h0000_00ff, 48'h5555_0200,
+                                                            48'd20)));
+      warp_tags.push_back(offer_alone(stimulus.build_stride(warp, 4'h2, 32'h0000_00ff, 48'h5555_0300,
+                                                            48'd20)));
       for (int step = 0; step < 20; step++)
         tags_after.push_back(offer(stimulus.workload(9'(stimulus.random32()), 0)));
       drain();
       reg_read(INDEX_DROPS, drops_after);
       $display("restart of %0d cycles: %0d drops", lengths[index], drops_after - drops_before);
-      if (drops_after - drops_before < 32'(lengths[index]) ||
-          drops_after - drops_before > 32'(lengths[index] + 1))
+      if (drops_after - drops_before < 32'(lengths[index] / 2) ||
+          drops_after - drops_before > 32'((lengths[index] + 2) / 2))
         fail($sformatf("restart of %0d cycles: %0d drops", lengths[index], drops_after - drops_before));
-      expect_delivered(first_after, "first cycle after the restart");
+      if (tag_intake_dropped.exists(first_after) == tag_intake_dropped.exists(first_after + 1))
+        fail("restart: the two instructions after the restart were not one taken and one dropped");
+      expect_delivered_or_busy(first_after, "first cycle after the restart");
+      expect_delivered_or_busy(first_after + 1, "second cycle after the restart");
+      foreach (warp_tags[position])
+        expect_delivered(warp_tags[position], "after restart");
       foreach (tags_after[position])
-        expect_delivered(tags_after[position], "after restart");
+        expect_delivered_or_busy(tags_after[position], "after restart");
+      warp_tags.delete();
       tags_after.delete();
     end
     check_accounting("restart: light traffic");
@@ -1305,12 +1463,15 @@ module mtu_slice_tb;
     wait_steps_done();
     restart_window(6, 0, 0, first_after);
     ready_mode = READY_ALWAYS;
-    tags_after.push_back(offer(stimulus.build_stride(warp, 4'h2, 32'h0000_00ff, 48'h5555_0400, 48'd20)));
+    idle(1);
+    warp_tags.push_back(offer_alone(stimulus.build_stride(warp, 4'h2, 32'h0000_00ff, 48'h5555_0400, 48'd20)));
     for (int step = 0; step < 30; step++)
       tags_after.push_back(offer(stimulus.workload(9'(stimulus.random32()), 0)));
     drain();
+    expect_delivered(warp_tags[0], "after a restart with a full queue");
     foreach (tags_after[position])
-      expect_delivered(tags_after[position], "after a restart with a full queue");
+      expect_delivered_or_busy(tags_after[position], "after a restart with a full queue");
+    warp_tags.delete();
     tags_after.delete();
 
     // restart during a raw record and with random back-pressure
@@ -1325,9 +1486,11 @@ module mtu_slice_tb;
   endtask
 
   // Core reset alone in mid-traffic. The two instructions after the release
-  // meet the synchronizer's two flops and are ignored, and the third is taken.
+  // meet the synchronizer's two flops and are ignored, the third is taken
+  // and the fourth is dropped at the intake.
   task automatic run_core_reset();
     int       tags_after[$];
+    int       warp_tags[$];
     int       lengths[3];
     bit [8:0] warp;
     int       epoch_before;
@@ -1351,29 +1514,38 @@ module mtu_slice_tb;
       if (epochs != epoch_before + 1)
         fail("the core reset did not act");
       ready_mode = READY_ALWAYS;
-      expect_not_taken(tags_after[0], "first cycle of the release");
-      expect_not_taken(tags_after[1], "second cycle of the release");
+      expect_not_offered(tags_after[0], "first cycle of the release");
+      expect_not_offered(tags_after[1], "second cycle of the release");
+      expect_intake_dropped(tags_after[3], "fourth cycle of the release");
+      warp_tags.delete();
+      warp_tags.push_back(tags_after[2]);
       void'(tags_after.pop_front());
       void'(tags_after.pop_front());
 
-      // registers back at their reset values
+      // registers back at their reset values, counters with the six offered since
       ring_wait(4);
       reg_check(INDEX_CONTROL, 32'h1, "after core reset");
       reg_check(INDEX_FLUSH_CYCLES, 32'h40, "after core reset");
+      reg_check(INDEX_SEEN, 32'd6, "after core reset");
+      reg_check(INDEX_INTAKE_DROPS, 32'd3, "after core reset");
 
       // the warp's first record codes absolutely and carries its stride again
-      tags_after.push_back(offer(stimulus.build_bitmap(warp, 4'h2, 32'h0000_000f, 48'h5555_0100)));
-      tags_after.push_back(offer(stimulus.build_stride(warp, 4'h2, 32'h0000_00ff, 48'h5555_0200, 48'd20)));
+      warp_tags.push_back(offer_alone(stimulus.build_bitmap(warp, 4'h2, 32'h0000_000f, 48'h5555_0100)));
+      warp_tags.push_back(offer_alone(stimulus.build_stride(warp, 4'h2, 32'h0000_00ff, 48'h5555_0200,
+                                                            48'd20)));
       for (int index = 0; index < 100; index++)
         tags_after.push_back(offer(stimulus.workload(9'(stimulus.random32()), 0)));
       drain();
+      foreach (warp_tags[index])
+        expect_delivered(warp_tags[index], "after core reset");
       foreach (tags_after[index])
-        expect_delivered(tags_after[index], "after core reset");
+        expect_delivered_or_busy(tags_after[index], "after core reset");
       check_accounting($sformatf("core_reset %0d", round));
     end
   endtask
 
-  // Ring reset at several phases of a transaction
+  // Ring reset at several phases of a transaction. Once the reset has acted
+  // the transaction is dropped, and a response after that is an error.
   task automatic ring_reset_during(input bit write, input bit [7:0] index, input bit [31:0] data,
                                    input int delay, input int length, output bit got);
     logic        response_seen;
@@ -1388,6 +1560,12 @@ module mtu_slice_tb;
         ring_rst_n = 1'b0;
         ring_wait(length);
         ring_rst_n = 1'b1;
+      end
+      begin
+        ring_wait(1);
+        while (!ring_reset_history[0])
+          ring_wait(1);
+        ring_master.cancel();
       end
     join
     got = response_seen;
@@ -1449,14 +1627,14 @@ module mtu_slice_tb;
     drain();
     reg_check(INDEX_CONTROL, 32'h1, "after ring resets");
     reg_read(INDEX_SEEN, seen);
-    if (seen != matcher.taken)
-      fail($sformatf("seen %0d after ring resets, the slice took %0d", seen, matcher.taken));
+    if (seen != matcher.offered)
+      fail($sformatf("seen %0d after ring resets, %0d instructions were offered", seen, matcher.offered));
     check_accounting("ring_reset");
   endtask
 
   // Every register, status 2 and status 1
   task automatic run_ring_access();
-    bit [31:0]   counters[3];
+    bit [31:0]   counters[4];
     bit [12:0]   tag;
     int          tags[$];
     logic [63:0] flit;
@@ -1467,6 +1645,7 @@ module mtu_slice_tb;
     reg_check(INDEX_SEEN, 32'h0, "reset value");
     reg_check(INDEX_ADMITTED, 32'h0, "reset value");
     reg_check(INDEX_DROPS, 32'h0, "reset value");
+    reg_check(INDEX_INTAKE_DROPS, 32'h0, "reset value");
 
     // read-write registers and their unused bits
     reg_write(INDEX_FLUSH_CYCLES, 32'hdead_1234);
@@ -1482,9 +1661,10 @@ module mtu_slice_tb;
       tags.push_back(offer(stimulus.workload(9'(stimulus.random32()), 0)));
     drain();
     foreach (tags[index])
-      expect_not_taken(tags[index], "disabled");
+      expect_not_offered(tags[index], "disabled");
     tags.delete();
     reg_check(INDEX_SEEN, 32'h0, "disabled");
+    reg_check(INDEX_INTAKE_DROPS, 32'h0, "disabled");
     if (transfers != 0)
       fail("chunks arrived while the slice was disabled");
 
@@ -1496,16 +1676,20 @@ module mtu_slice_tb;
     reg_read(INDEX_SEEN, counters[0]);
     reg_read(INDEX_ADMITTED, counters[1]);
     reg_read(INDEX_DROPS, counters[2]);
+    reg_read(INDEX_INTAKE_DROPS, counters[3]);
     if (counters[0] != 300)
       fail($sformatf("seen is %0d after 300 instructions", counters[0]));
+    if (counters[3] != 150)
+      fail($sformatf("intake_drops is %0d after 300 instructions in consecutive cycles", counters[3]));
 
     // read-only registers and unused indexes answer status 2
-    for (int index = 2; index <= 4; index++)
+    for (int index = 2; index <= 5; index++)
       reg_status(1'b1, 8'(index), 32'hffff_ffff, 2'd2);
     reg_check(INDEX_SEEN, counters[0], "after a write to seen");
     reg_check(INDEX_ADMITTED, counters[1], "after a write to admitted");
     reg_check(INDEX_DROPS, counters[2], "after a write to admission_drops");
-    for (int index = 5; index < 256; index = index + ((index < 16) ? 1 : 23)) begin
+    reg_check(INDEX_INTAKE_DROPS, counters[3], "after a write to intake_drops");
+    for (int index = 6; index < 256; index = index + ((index < 16) ? 1 : 23)) begin
       reg_status(1'b0, 8'(index), 32'h0, 2'd2);
       reg_status(1'b1, 8'(index), 32'h0000_0001, 2'd2);
     end
@@ -1589,6 +1773,7 @@ module mtu_slice_tb;
     reg_check(INDEX_SEEN, 32'h0, "after core reset");
     reg_check(INDEX_ADMITTED, 32'h0, "after core reset");
     reg_check(INDEX_DROPS, 32'h0, "after core reset");
+    reg_check(INDEX_INTAKE_DROPS, 32'h0, "after core reset");
 
     for (int index = 0; index < 200; index++)
       void'(offer(stimulus.workload(9'(stimulus.random32()), 5)));

@@ -18,6 +18,7 @@ module mtu_top_tb;
   localparam int    REG_SEEN       = 2;
   localparam int    REG_ADMITTED   = 3;
   localparam int    REG_DROPS      = 4;
+  localparam int    REG_INTAKE     = 5;
 
   // hub registers
   localparam int    REG_ROOT_FLUSH = 0;
@@ -184,6 +185,7 @@ module mtu_top_tb;
   longint unsigned   slice_random [SLICES];
   bit [47:0]         warp_base [SLICES][512];
   int                recent_warp [SLICES][4];
+  int                broken_rank [SLICES];
   mtu_instruction_t  presented [SLICES];
   longint            core_cycle;
   longint            offered_cycles;
@@ -194,6 +196,8 @@ module mtu_top_tb;
   logic              core_sync_stage2;
   bit                slice_enable [SLICES];
   int unsigned       epoch_start [SLICES];
+  int unsigned       epoch_offered [SLICES];
+  int unsigned       epoch_intake [SLICES];
   int unsigned       delivered_epoch [SLICES];
   int                trace_resets_in_epoch;
   int                restarts_base;
@@ -276,6 +280,8 @@ module mtu_top_tb;
     bit [47:0]        base;
     bit [47:0]        stride;
     bit [47:0]        address;
+    bit [47:0]        high;
+    int               broken;
     bit [8:0]         warp;
 
     state = slice_random[slice];
@@ -352,6 +358,18 @@ module mtu_top_tb;
           rank++;
         end
     end
+    else if (random_below(state, 2) == 0) begin
+      // Stride broken only above bit 16 of one step, at ranks 2 to 31 in
+      // turn. Its record is raw.
+      instruction.mask = 32'hffff_ffff;
+      stride           = 48'($signed(16'(next_random(state))));
+      high             = 48'd1 << (17 + random_below(state, 31));
+      broken           = 2 + broken_rank[slice] % 30;
+      broken_rank[slice]++;
+      for (int lane = 0; lane < 32; lane++)
+        instruction.address[48*lane +: 48] = base + 48'(48'(lane) * stride) +
+                                             ((lane >= broken) ? high : 48'd0);
+    end
     else begin
       for (int lane = 0; lane < 32; lane++)
         if (instruction.mask[lane]) begin
@@ -373,21 +391,23 @@ module mtu_top_tb;
   always @(posedge core_clk) begin
     mtu_instruction_t next_instruction;
     longint unsigned  state;
+    bit               offered;
     core_cycle++;
 
-    // instructions taken at this edge
+    // instructions offered at this edge, taken or dropped at the intake
     for (int slice = 0; slice < SLICES; slice++) begin
-      if (presented[slice].valid && presented[slice].mask != 32'd0 && slice_enable[slice] &&
-          core_sync_stage2 === 1'b1) begin
-        matcher[slice].push(presented[slice]);
+      offered = presented[slice].valid && presented[slice].mask != 32'd0 && slice_enable[slice] &&
+                core_sync_stage2 === 1'b1;
+      if (matcher[slice].intake(presented[slice], offered))
         last_take_cycle = core_cycle;
-      end
     end
 
     // reset synchronizer as the design has it
     if (core_sync_stage2 !== 1'b1) begin
       for (int slice = 0; slice < SLICES; slice++) begin
         epoch_start[slice]     = matcher[slice].taken;
+        epoch_offered[slice]   = matcher[slice].offered;
+        epoch_intake[slice]    = matcher[slice].intake_drops;
         delivered_epoch[slice] = 0;
         slice_enable[slice]    = 1'b1;
       end
@@ -675,26 +695,38 @@ module mtu_top_tb;
                        decoder.records[slice].pending_bits()));
   endtask
 
-  // Counters against the bench's counts since the last core reset
+  // Counters against the bench's counts since the last core reset. An
+  // instruction offered right after a taken one counts in intake_drops.
   task automatic check_accounting(input bit exact_delivery);
     logic [31:0] seen;
     logic [31:0] admitted;
     logic [31:0] drops;
+    logic [31:0] intake_drops;
     logic [31:0] written;
     logic [31:0] sent;
     logic [31:0] restarts;
+    int unsigned offered;
+    int unsigned busy;
     int unsigned taken;
     for (int slice = 0; slice < SLICES; slice++) begin
       ring_read(slice + 1, REG_SEEN, seen);
       ring_read(slice + 1, REG_ADMITTED, admitted);
       ring_read(slice + 1, REG_DROPS, drops);
-      taken = matcher[slice].taken - epoch_start[slice];
-      $display("slice %0d: taken %0d seen %0d admitted %0d drops %0d delivered %0d gaps %0d",
-               slice, taken, seen, admitted, drops, delivered_epoch[slice], matcher[slice].gaps);
-      if (seen != taken)
-        fail($sformatf("slice %0d seen %0d, instructions taken %0d", slice, seen, taken));
-      if (seen != admitted + drops)
-        fail($sformatf("slice %0d seen %0d is not admitted %0d + drops %0d", slice, seen, admitted, drops));
+      ring_read(slice + 1, REG_INTAKE, intake_drops);
+      offered = matcher[slice].offered - epoch_offered[slice];
+      busy    = matcher[slice].intake_drops - epoch_intake[slice];
+      taken   = matcher[slice].taken - epoch_start[slice];
+      $display("slice %0d: offered %0d taken %0d seen %0d intake drops %0d admitted %0d drops %0d", slice,
+               offered, taken, seen, intake_drops, admitted, drops);
+      $display("slice %0d: delivered %0d gaps %0d", slice, delivered_epoch[slice], matcher[slice].gaps);
+      if (seen != offered)
+        fail($sformatf("slice %0d seen %0d, instructions offered %0d", slice, seen, offered));
+      if (intake_drops != busy)
+        fail($sformatf("slice %0d intake_drops %0d, instructions offered right after a taken one %0d", slice,
+                       intake_drops, busy));
+      if (seen != admitted + intake_drops + drops)
+        fail($sformatf("slice %0d seen %0d is not admitted %0d + intake drops %0d + drops %0d", slice, seen,
+                       admitted, intake_drops, drops));
       if (delivered_epoch[slice] > admitted)
         fail($sformatf("slice %0d delivered %0d records, admitted %0d", slice, delivered_epoch[slice], admitted));
       if (exact_delivery && delivered_epoch[slice] != admitted)
@@ -792,6 +824,7 @@ module mtu_top_tb;
 
   task automatic test_workload();
     logic [31:0] seen;
+    logic [31:0] intake_drops;
     real         lanes;
     int          first;
     start_up();
@@ -810,7 +843,11 @@ module mtu_top_tb;
     lanes = 0.0;
     for (int slice = 0; slice < SLICES; slice++) begin
       ring_read(slice + 1, REG_SEEN, seen);
-      lanes += 32.0 * real'(seen) / real'(offered_cycles);
+      ring_read(slice + 1, REG_INTAKE, intake_drops);
+      if (seen != 32'(offered_cycles) || seen - intake_drops != 32'((offered_cycles + 1) / 2))
+        fail($sformatf("slice %0d saw %0d and took %0d of %0d instructions offered in consecutive cycles",
+                       slice, seen, seen - intake_drops, offered_cycles));
+      lanes += 32.0 * real'(seen - intake_drops) / real'(offered_cycles);
     end
     $display("FIGURE classified_lanes_per_cycle %0.3f", lanes / SLICES);
   endtask
@@ -1231,6 +1268,7 @@ module mtu_top_tb;
       ring_expect(node, REG_SEEN, 32'h0);
       ring_expect(node, REG_ADMITTED, 32'h0);
       ring_expect(node, REG_DROPS, 32'h0);
+      ring_expect(node, REG_INTAKE, 32'h0);
     end
     send_foreign_flits(3);
     ring_expect(HUB, REG_ROOT_FLUSH, 32'h40);
@@ -1248,7 +1286,8 @@ module mtu_top_tb;
       ring_status(1'b1, node, REG_SEEN, 32'd5, 2, 1'b0, 32'd0);
       ring_status(1'b1, node, REG_ADMITTED, 32'd5, 2, 1'b0, 32'd0);
       ring_status(1'b1, node, REG_DROPS, 32'd5, 2, 1'b0, 32'd0);
-      ring_status(1'b0, node, 8'h05, 32'd0, 2, 1'b0, 32'd0);
+      ring_status(1'b1, node, REG_INTAKE, 32'd5, 2, 1'b0, 32'd0);
+      ring_status(1'b0, node, 8'h06, 32'd0, 2, 1'b0, 32'd0);
       ring_status(1'b1, node, 8'h80 + node, 32'd1, 2, 1'b0, 32'd0);
       ring_write(node, REG_CONTROL, 32'hffff_fffe);
     end
@@ -1288,10 +1327,13 @@ module mtu_top_tb;
     slice_enable[1] = 1'b1;
     run_traffic(50);
     send_foreign_flits(5);
-    for (int node = 1; node <= SLICES; node++)
-      ring_expect(node, REG_SEEN, matcher[node-1].taken - epoch_start[node-1]);
-    if (matcher[1].taken - epoch_start[1] != 50)
-      fail($sformatf("bench took %0d instructions on slice 1, expected 50", matcher[1].taken - epoch_start[1]));
+    for (int node = 1; node <= SLICES; node++) begin
+      ring_expect(node, REG_SEEN, matcher[node-1].offered - epoch_offered[node-1]);
+      ring_expect(node, REG_INTAKE, matcher[node-1].intake_drops - epoch_intake[node-1]);
+    end
+    if (matcher[1].offered - epoch_offered[1] != 50 || matcher[1].taken - epoch_start[1] != 25)
+      fail($sformatf("bench offered %0d and took %0d instructions on slice 1, expected 50 and 25",
+                     matcher[1].offered - epoch_offered[1], matcher[1].taken - epoch_start[1]));
     for (int node = 1; node <= SLICES; node++)
       if (node != 2)
         ring_write(node, REG_CONTROL, 32'h1);
@@ -1319,6 +1361,7 @@ module mtu_top_tb;
       ring_expect(node, REG_FLUSH, 32'h40);
       ring_expect(node, REG_CONTROL, 32'h1);
       ring_expect(node, REG_SEEN, 32'h0);
+      ring_expect(node, REG_INTAKE, 32'h0);
     end
     ring_expect(HUB, REG_ROOT_FLUSH, 32'h40);
 
@@ -1366,8 +1409,11 @@ module mtu_top_tb;
       density[slice]         = 0;
       slice_enable[slice]    = 1'b1;
       epoch_start[slice]     = 0;
+      epoch_offered[slice]   = 0;
+      epoch_intake[slice]    = 0;
       delivered_epoch[slice] = 0;
       presented[slice]       = '0;
+      broken_rank[slice]     = 0;
       for (int index = 0; index < 4; index++)
         recent_warp[slice][index] = index;
       for (int warp = 0; warp < 512; warp++)
