@@ -5,10 +5,14 @@ include = "signoff/mtu_slice.limits.toml"
 design  = "designs/mtu_slice.json"
 patience = 3
 
+# The layout folder may be pointed elsewhere with -D layout=FOLDER.
+[vars]
+layout = "build/mtu_slice/layout"
+
 [files]
 synth = "build/mtu_slice/synth/synth.v"
-def   = "build/mtu_slice/layout/mtu_slice.final.def"
-gds   = "build/mtu_slice/layout/mtu_slice.final.gds"
+def   = "$layout/mtu_slice.final.def"
+gds   = "$layout/mtu_slice.final.gds"
 
 # ============================================================================
 # Modes
@@ -97,3 +101,35 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan chains are swapped and stitched in the layout flow"
+
+# ============================================================================
+# Crossings
+# ============================================================================
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n", "ring_rst_n"]
+to     = ["u_core_reset_sync.stage1", "u_ring_reset_sync.stage1"]
+modes  = ["func"]
+reason = "raw resets enter only their two-flop reset synchronizers"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_core_reset_sync.stage2"]
+reason = "the synchronized core reset enters the ring domain through a two-flop synchronizer, so that the node answers with status 1"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_slice_control.u_core_bridge.request", "u_slice_control.u_core_bridge.acknowledge"]
+reason = "four-phase request and acknowledge of the ring-to-core register bridge"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_slice_control.u_hold.held_flit"]
+to     = ["u_slice_control.u_core_bridge.response_data", "u_slice_control.u_core_bridge.response_error", "u_slice_control.u_registers.field[*].value"]
+reason = "request index, write flag and data are held stable while the synchronized request is up"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_slice_control.u_core_bridge.response_data", "u_slice_control.u_core_bridge.response_error"]
+to     = ["u_slice_control.u_hold.held_flit"]
+reason = "read data and status are held stable while the synchronized acknowledge is up"
