@@ -29,14 +29,28 @@ LAYOUT_BLOCKS_mtu_top   := $(SLICE_ABSTRACT)/mtu_slice.lef \
 
 $(SLICE_ABSTRACT)/mtu_slice_%.lib: $(SLICE_ABSTRACT)/mtu_slice.lef ;
 
-.PHONY: layout layout-check layout-check-cases
+# Hooks of the clock tree stage, and the slice's GDS merged into the top's
+CLOCK_SCRIPTS           := flow/scripts/clock_cells.tcl flow/scripts/clock_repair.tcl \
+                           flow/scripts/repair_corners.tcl
+mtu_slice_CLOCK_SCRIPTS := $(CLOCK_SCRIPTS) flow/scripts/clock_htree.tcl
+mtu_top_CLOCK_SCRIPTS   := $(CLOCK_SCRIPTS) flow/mtu_top/clock_trunk.tcl
+mtu_top_GDS_INPUTS      := build/mtu_slice/layout/mtu_slice.final.gds
+
+.PHONY: layout layout-check layout-check-cases views route final
+
+# The slice's views for the top: LEF and Liberty of each corner from the
+# routed slice, and its GDS
+views: abstract-mtu_slice gds-mtu_slice
+route: $(addprefix route-,$(LEVEL))
+final: $(addprefix final-,$(LEVEL))
 
 layout:       $(addprefix layout-,$(LEVEL))
 layout-check: $(addprefix layout-check-,$(LEVEL))
 
-# CI runs the check's own cases, and the check on both levels, which builds
-# them from synthesis through placement.
-CI_EXTRA += layout-check-cases layout-check
+# CI runs the checks' own cases, the floorplan check on both levels, which
+# builds them from synthesis through placement, and both levels through
+# detailed routing, which builds the slice's views for the top.
+CI_EXTRA += layout-check-cases layout-check trunk-report-cases route
 
 # ============================================================================
 # Stage bookkeeping
@@ -73,10 +87,21 @@ $(1)_ORFS      = $$(call need_tool,PNR_EXE)timeout $(LAYOUT_TIMEOUT) $$(MAKE) --
                  -o $$(abspath $$($(1)_RESULTS))/1_2_yosys.v \
                  -o $$(abspath $$($(1)_RESULTS))/1_2_yosys.sdc
 
-.PHONY: floorplan-$(1) place-$(1) layout-$(1) layout-check-$(1) abstract-$(1)
+.PHONY: floorplan-$(1) place-$(1) layout-$(1) layout-check-$(1) abstract-$(1) \
+        cts-$(1) grt-$(1) route-$(1) gds-$(1) final-$(1) trunk-report-$(1)
 
 floorplan-$(1): $$($(1)_RESULTS)/2_floorplan.odb
 place-$(1):     $$($(1)_RESULTS)/3_place.odb
+cts-$(1):       $$($(1)_RESULTS)/4_cts.odb
+grt-$(1):       $$($(1)_RESULTS)/5_1_grt.odb
+route-$(1):     $$($(1)_RESULTS)/5_2_route.odb
+gds-$(1):       $$($(1)_DIR)/$(1).final.gds
+trunk-report-$(1): $$($(1)_DIR)/reports/trunk.rpt
+	@cat $$<
+	@! grep -q '^FAIL ' $$<
+final-$(1):     $$($(1)_DIR)/$(1).final.def $$($(1)_DIR)/$(1).final.gds \
+                $$($(1)_DIR)/$(1).final.png $$($(1)_DIR)/reports/trunk.rpt \
+                $$($(1)_DIR)/reports/final_timing_slow.rpt
 abstract-$(1):  $$($(1)_DIR)/abstract/$(1).lef
 layout-$(1):    $$($(1)_DIR)/$(1).place.def $$($(1)_DIR)/$(1).place.png \
                 $$($(1)_DIR)/reports/place_timing.rpt
@@ -130,6 +155,64 @@ $$($(1)_RESULTS)/3_4_place_resized.odb: $$($(1)_RESULTS)/3_3_place_gp.odb $$($(1
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_4_place_resized.odb $$($(1)_SETTINGS)
 	$$(call run_stage,$(1),3_place,do-3_5_place_dp do-3_place do-3_place.sdc)
 
+# clock tree: trunk, tree below its taps, macro clocks, constraints with the
+# tree built and repair at both corners
+$$($(1)_RESULTS)/4_cts.odb: $$($(1)_RESULTS)/3_place.odb $$($(1)_SETTINGS) \
+    $$(LAYOUT_SDC_$(1)) flow/grade.tcl $$($(1)_CLOCK_SCRIPTS)
+	$$(call run_stage,$(1),4_cts,do-4_1_cts do-4_cts)
+
+# global route with repair, then detailed route
+$$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$($(1)_SETTINGS) \
+    flow/scripts/route_repair.tcl flow/scripts/repair_corners.tcl \
+    $$(LAYOUT_SDC_$(1)) flow/grade.tcl
+	$$(call run_stage,$(1),5_1_grt,do-5_1_grt)
+
+$$($(1)_RESULTS)/5_2_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_SETTINGS)
+	$$(call run_stage,$(1),5_2_route,do-5_2_route)
+
+# filler cells, then the final database and DEF, written before extraction
+$$($(1)_RESULTS)/6_final.odb: $$($(1)_RESULTS)/5_2_route.odb $$($(1)_SETTINGS) \
+    $$(wildcard flow/$(1)/final_rc.tcl)
+	$$(call run_stage,$(1),6_final,do-5_3_fillcell do-5_route do-5_route.sdc \
+	  do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report)
+
+$$($(1)_RESULTS)/6_final.def $$($(1)_RESULTS)/6_final.v: $$($(1)_RESULTS)/6_final.odb ;
+
+$$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb $$($(1)_SETTINGS) $$($(1)_GDS_INPUTS)
+	$$(call run_stage,$(1),6_final_gds,do-gds)
+
+# files for sign-off and the level above
+$$($(1)_DIR)/$(1).final.def: $$($(1)_RESULTS)/6_final.def
+	cp $$< $$@
+
+$$($(1)_DIR)/$(1).final.gds: $$($(1)_RESULTS)/6_final.gds
+	cp $$< $$@
+
+# share of each clock trunk's wire on the trunk layers, from the final DEF;
+# the report is kept when a trunk fails, and only a run that ends without
+# its count line fails here
+$$($(1)_DIR)/reports/trunk.rpt: $$($(1)_DIR)/$(1).final.def scripts/trunk_report.tcl $$($(1)_SETTINGS)
+	$$(call need_tool,CHECK_EXE)$$($(1)_ORFS) run OPENROAD_EXE=$$(CHECK_EXE) TRUNK_DEF=$$(abspath $$<) \
+	  RUN_SCRIPT=$$(abspath scripts/trunk_report.tcl) RUN_LOG_NAME_STEM=6_trunk_report > $$@.log 2>&1; \
+	  sed -n '/^Clock trunks/,/^trunk_report:/p' $$@.log > $$@.new; \
+	  grep -q '^trunk_report: ' $$@.new || { rm -f $$@.new; echo "trunk report of $(1) did not finish ($$@.log)"; exit 1; }; \
+	  mv $$@.new $$@
+
+# timing at each corner in a session of its own, the slow corner's report
+# standing for the three
+$$($(1)_DIR)/reports/final_timing_slow.rpt: $$($(1)_RESULTS)/6_final.odb flow/scripts/final_timing.tcl \
+    $$(LAYOUT_SDC_$(1)) flow/grade.tcl
+	$$(call run_stage,$(1),final_timing,\
+	  run TIMING_CORNER=slow LAYOUT_REPORT=$$(abspath $$(@D))/final_timing_slow.rpt \
+	    RUN_SCRIPT=$$(abspath flow/scripts/final_timing.tcl) RUN_LOG_NAME_STEM=6_final_timing_slow \
+	  && $$($(1)_ORFS) run TIMING_CORNER=typical LAYOUT_REPORT=$$(abspath $$(@D))/final_timing_typical.rpt \
+	    RUN_SCRIPT=$$(abspath flow/scripts/final_timing.tcl) RUN_LOG_NAME_STEM=6_final_timing_typical \
+	  && $$($(1)_ORFS) run TIMING_CORNER=fast LAYOUT_REPORT=$$(abspath $$(@D))/final_timing_fast.rpt \
+	    RUN_SCRIPT=$$(abspath flow/scripts/final_timing.tcl) RUN_LOG_NAME_STEM=6_final_timing_fast)
+
+$$($(1)_DIR)/$(1).final.png: $$($(1)_DIR)/$(1).final.def flow/scripts/picture.tcl
+	$$(call run_stage,$(1),final_picture,run $$(call need_tool,PICTURE_EXE)OPENROAD_EXE=$$(PICTURE_EXE) QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$$(abspath $$<) LAYOUT_PICTURE=$$(abspath $$@) LAYOUT_PICTURE_WIDTH=800 RUN_SCRIPT=$$(abspath flow/scripts/picture.tcl) RUN_LOG_NAME_STEM=6_picture)
+
 # floorplan and placed DEFs, slow-corner timing and picture
 $$($(1)_DIR)/$(1).floorplan.def: $$($(1)_RESULTS)/2_floorplan.odb flow/scripts/write_def.tcl
 	$$(call run_stage,$(1),floorplan_def,run LAYOUT_DB=2_floorplan.odb LAYOUT_DEF=$$(abspath $$@) RUN_SCRIPT=$$(abspath flow/scripts/write_def.tcl) RUN_LOG_NAME_STEM=2_5_write_def)
@@ -144,8 +227,8 @@ $$($(1)_DIR)/reports/place_timing.rpt: $$($(1)_RESULTS)/3_place.odb $$($(1)_RESU
 $$($(1)_DIR)/$(1).place.png: $$($(1)_DIR)/$(1).place.def flow/scripts/picture.tcl
 	$$(call run_stage,$(1),place_picture,run $$(call need_tool,PICTURE_EXE)OPENROAD_EXE=$$(PICTURE_EXE) QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$$(abspath $$<) LAYOUT_PICTURE=$$(abspath $$@) RUN_SCRIPT=$$(abspath flow/scripts/picture.tcl) RUN_LOG_NAME_STEM=3_8_picture)
 
-# abstract of the placed block for the level above, one corner at a time
-$$($(1)_DIR)/abstract/$(1).lef: $$($(1)_RESULTS)/3_place.odb $$($(1)_RESULTS)/1_2_yosys.sdc \
+# views of the routed block for the level above, one corner at a time
+$$($(1)_DIR)/abstract/$(1).lef: $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/1_2_yosys.sdc \
     flow/scripts/abstract.tcl
 	$$(call run_stage,$(1),abstract,\
 	  run ABSTRACT_CORNER=slow ABSTRACT_DIR=$$(abspath $$(@D)) RUN_SCRIPT=$$(abspath flow/scripts/abstract.tcl) RUN_LOG_NAME_STEM=abstract_slow \
@@ -221,3 +304,35 @@ layout-check-cases:
 	done; \
 	echo "layout-check-cases: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# ============================================================================
+# Trunk report on its own cases
+# ============================================================================
+# Each case is a small routed DEF whose first line names the result expected,
+# pass or fail. The report runs with the slice's settings, on the clock clk.
+TRUNK_CASES     := $(sort $(wildcard tests/cases/trunk/*.def))
+TRUNK_CASE_WORK := build/trunk_cases
+
+.PHONY: trunk-report-cases
+
+trunk-report-cases:
+	@$(call need_tool,CHECK_EXE)mkdir -p $(TRUNK_CASE_WORK)
+	@passed=0; failed=0; \
+	for case in $(TRUNK_CASES); do \
+	  name=$$(basename $$case .def); \
+	  expect=$$(sed -n 's/^# expect: //p' $$case); \
+	  log=$(TRUNK_CASE_WORK)/$$name.log; \
+	  $(CHECK_CASE_ORFS) DESIGN_CONFIG=$(abspath flow)/mtu_slice/config.mk \
+	    WORK_HOME=$(abspath $(TRUNK_CASE_WORK)) run RUN_SCRIPT=$(abspath scripts/trunk_report.tcl) \
+	    TRUNK_DEF=$(abspath $$case) TRUNK_CLOCKS=clk RUN_LOG_NAME_STEM=trunk_$$name > $$log 2>&1; \
+	  status=$$?; \
+	  if { [ "$$expect" = pass ] && [ $$status -eq 0 ]; } \
+	     || { [ "$$expect" = fail ] && [ $$status -ne 0 ] && grep -q "^FAIL clk " $$log; }; then \
+	    verdict=PASS; passed=$$((passed + 1)); \
+	  else \
+	    verdict=FAIL; failed=$$((failed + 1)); \
+	  fi; \
+	  echo "$$verdict $$name: expected $${expect:-nothing}, report exited $$status"; \
+	done; \
+	echo "trunk-report-cases: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0 && test $$passed -gt 0

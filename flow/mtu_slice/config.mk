@@ -25,7 +25,7 @@ export ADDITIONAL_LIBS   = $(MACRO_LIBS)
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS)
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS)
-export GDS_ALLOW_EMPTY   = fakeregfile.*
+export GDS_ALLOW_EMPTY   = fake.*
 
 # ============================================================================
 # Floorplan
@@ -49,14 +49,51 @@ export MACRO_ROWS_HALO_X    = 3
 export MACRO_ROWS_HALO_Y    = 3
 export MACRO_CHANNEL_UM     = 21
 export MACRO_LINK_GAP_UM    = 24
+export MACRO_EDGE_BLOCK_UM  = 0.2
 export TAPCELL_TCL          = $(LAYOUT_SCRIPTS)/tapcell.tcl
 export PDN_TCL              = $(LEVEL_DIR)/pdn.tcl
 
 # ============================================================================
+# Clock trees
+# ============================================================================
+# The core clock's trunk is an H-tree from the pin with 64 taps, each of
+# which drives leaf buffers and copies of the clock gates. The tree builder
+# works only below the ring clock's pin.
+export CLOCK_PORTS          = core_clk ring_clk
+export CLOCK_TRUNK_PORT     = core_clk
+export CLOCK_TRUNK_LEVELS   = 6
+export CLOCK_TRUNK_BUFFER   = BUFx12f_ASAP7_75t_L
+export CLOCK_LEAF_BUFFER    = BUFx12f_ASAP7_75t_L
+export CLOCK_LEAF_FANOUT    = 32
+export CLOCK_GATE_CELL      = ICGx4_ASAP7_75t_L
+export CLOCK_MACRO_MASTERS  = fakeregfile*
+export CLOCK_MACRO_BUFFER   = BUFx12f_ASAP7_75t_L
+export CLOCK_WIRE_LAYER     = M5
+export CLOCK_BALANCE_STEP_PS = 25
+export CLOCK_BLOCK_LIBS     =
+export TRUNK_CLOCKS         = core_clk ring_clk
+export TRUNK_LAYERS         = M5 M6
+export TRUNK_SHARE          = 0.95
+export CLOCK_TREE_ARGS      = -sink_clustering_enable -repair_clock_nets
+export PRE_CTS_TCL          = $(LAYOUT_SCRIPTS)/clock_htree.tcl
+export POST_CTS_TCL         = $(LAYOUT_SCRIPTS)/clock_repair.tcl
+export LAYOUT_SDC_FILE      = $(SDC_FILE)
+
+# ============================================================================
+# Repair after the tree
+# ============================================================================
+export SKIP_CTS_REPAIR_TIMING  = 1
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(LAYOUT_SCRIPTS)/route_repair.tcl
+export HOLD_SLACK_MARGIN       = 5
+export CLOCK_SETUP_HOLD_MARGIN = -15
+
+# ============================================================================
 # Routing layers
 # ============================================================================
+# Nets of the clock trunks, which reach no register, keep to M5 and M6.
 export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
+export MIN_CLK_ROUTING_LAYER = M5
 export MAX_ROUTING_LAYER     = M6
 
 # ============================================================================
@@ -64,7 +101,7 @@ export MAX_ROUTING_LAYER     = M6
 # ============================================================================
 export SCAN_CHAINS                   = core_clk:0-18 ring_clk:19
 export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_SCRIPTS)/scan_stitch.tcl
-export PLACE_DENSITY_LB_ADDON        = 0.10
+export PLACE_DENSITY_LB_ADDON        = 0.05
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
 export PRE_RESIZE_TCL                = $(LAYOUT_SCRIPTS)/scan_enable_free.tcl

@@ -74,6 +74,9 @@ set middle [expr { ([um [$die xMin]] + [um [$die xMax]]) / 2 }]
 set clock_index [lsearch $link core_clk]
 place_edge_pins $link north {M3 M5} [expr { $middle - $clock_index * $north_pitch }] $north_pitch
 
+# The clock pin is moved to M5, the layer on which its trunk starts.
+place_pin -pin_name core_clk -layer M5 -location [list $middle [um [$die yMax]]] -force_to_die_boundary
+
 # ============================================================================
 # West: scan, resets and ring, from the north end down
 # ============================================================================

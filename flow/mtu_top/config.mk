@@ -24,7 +24,8 @@ export ADDITIONAL_LIBS   = $(MACRO_LIBS) $(SLICE_VIEWS)/mtu_slice_slow.lib
 export SLOW_LIB_FILES    = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_VIEWS)/mtu_slice_slow.lib
 export FAST_LIB_FILES    = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_VIEWS)/mtu_slice_fast.lib
 export TYPICAL_LIB_FILES = $(TC_NLDM_LIB_FILES) $(MACRO_LIBS) $(SLICE_VIEWS)/mtu_slice_typical.lib
-export GDS_ALLOW_EMPTY   = fakeregfile.*
+export GDS_ALLOW_EMPTY   = fake.*
+export ADDITIONAL_GDS    = $(PROJECT_ROOT)/build/mtu_slice/layout/mtu_slice.final.gds
 
 # ============================================================================
 # Floorplan
@@ -52,13 +53,74 @@ export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 2
 export TAPCELL_TCL          = $(LAYOUT_SCRIPTS)/tapcell.tcl
 export PDN_TCL              = $(LEVEL_DIR)/pdn.tcl
+export POST_PDN_TCL         = $(LEVEL_DIR)/bumps.tcl
+
+# M8 and M9 mesh: one strap of each rail every TOP_MESH_PITCH_UM, and a
+# 10 um patch of each rail every 40 um on M9 for the bumps
+export TOP_MESH_WIDTH_UM     = 1.6
+export TOP_MESH_PITCH_UM     = 20
+export TOP_MESH_OFFSET_UM    = 9.2
+export TOP_MESH_CUT_PITCH_UM = 0.114 0.114
+export TOP_BUMP_PITCH_UM     = 40
+export TOP_BUMP_SIZE_UM      = 10
+
+# ============================================================================
+# Clock trees
+# ============================================================================
+# The core clock's trunk runs along the spine to the slices and to H-trees
+# of the spine's and the west column's registers; the trace clock's is a root
+# and one tap. Taps drive leaf buffers and gate copies. The balance after the
+# tree delays the top's registers by the slices' insertion delay, read from
+# their slow view, less a lead. The observation inputs run straight from the
+# top's pins into the slices, counted from the top's registers' mean
+# arrival, and the 5% derates on the trunk that they do not share took the
+# top's 60 ps of their budget; the chunk link kept over 80 ps, so the top's
+# registers are aimed 35 ps before the slices' own.
+export CLOCK_PORTS             = core_clk trace_clk ring_clk
+export CLOCK_TRUNK_BUFFER      = BUFx24_ASAP7_75t_L
+export CLOCK_SPINE_LEVELS      = 4
+export CLOCK_LEAF_BUFFER       = BUFx12f_ASAP7_75t_L
+export CLOCK_LEAF_FANOUT       = 32
+export CLOCK_GATE_CELL         = ICGx4_ASAP7_75t_L
+export CLOCK_MACRO_MASTERS     = fakeregfile*
+export CLOCK_MACRO_BUFFER      = BUFx12f_ASAP7_75t_L
+export CLOCK_WIRE_LAYER        = M5
+export CLOCK_BALANCE_STEP_PS   = 25
+export CLOCK_BALANCE_ROUNDS    = 24
+export CLOCK_BALANCE_LEAD_PS   = 35
+export CLOCK_BALANCE_BUFFER    = BUFx8_ASAP7_75t_L
+export CLOCK_BLOCK_LIBS        = $(SLICE_VIEWS)/mtu_slice_slow.lib
+export CLOCK_BLOCK_LATE_DERATE = 1.10
+export TRUNK_CLOCKS         = core_clk trace_clk ring_clk
+export TRUNK_LAYERS         = M6 M7
+export TRUNK_SHARE          = 0.95
+export CLOCK_TREE_ARGS         = -sink_clustering_enable -repair_clock_nets
+export PRE_CTS_TCL             = $(LEVEL_DIR)/clock_trunk.tcl
+export POST_CTS_TCL            = $(LAYOUT_SCRIPTS)/clock_repair.tcl
+export LAYOUT_SDC_FILE         = $(SDC_FILE)
+
+# ============================================================================
+# Repair after the tree
+# ============================================================================
+export SKIP_CTS_REPAIR_TIMING  = 1
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL   = $(LAYOUT_SCRIPTS)/route_repair.tcl
+export HOLD_SLACK_MARGIN       = 5
+export CLOCK_SETUP_HOLD_MARGIN = -15
 
 # ============================================================================
 # Routing layers
 # ============================================================================
-export MIN_ROUTING_LAYER     = M2
-export MIN_CLK_ROUTING_LAYER = M4
-export MAX_ROUTING_LAYER     = M7
+# Nets of the clock trunks, which reach no register, keep to M6 and M7.
+export MIN_ROUTING_LAYER       = M2
+export MIN_CLK_ROUTING_LAYER   = M6
+export MAX_ROUTING_LAYER       = M7
+
+# ============================================================================
+# Final report
+# ============================================================================
+# The platform gives M8 and M9 no resistance, which stops the drop analysis.
+export PRE_FINAL_REPORT_TCL = $(LEVEL_DIR)/final_rc.tcl
 
 # ============================================================================
 # Placement and scan

@@ -40,13 +40,15 @@ proc top_geometry { } {
   set upper  [expr { ceil(($lower + $slice_height + $spine) / $y_grid) * $y_grid }]
   set die_height [expr { ceil(($upper + $slice_height + $edge) / $y_grid) * $y_grid }]
 
-  # drain buffer: four macros a column, centred on the spine
-  set stack   [expr { 4 * $macro_height + 3 * 2 * $halo }]
+  # drain buffer: four macros a column, centred on the spine, each on the
+  # 48 nm grid that puts its M4 pins on tracks
+  set step    [expr { ceil(($macro_height + 2 * $halo) / 0.048) * 0.048 }]
+  set stack   [expr { 3 * $step + $macro_height }]
   set middle  [expr { ($lower + $slice_height + $upper) / 2 }]
   set stack_y [expr { floor(($middle - $stack / 2) / 0.048) * 0.048 }]
   set macro_y {}
   for { set index 0 } { $index < 4 } { incr index } {
-    lappend macro_y [expr { $stack_y + $index * ($macro_height + 2 * $halo) }]
+    lappend macro_y [expr { $stack_y + $index * $step }]
   }
 
   return [dict create \
