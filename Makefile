@@ -9,7 +9,7 @@ RTL      := $(sort $(wildcard rtl/*.v))
 SIGNOFF  ?= signoff
 
 .DEFAULT_GOAL := synth
-.PHONY: synth $(addprefix synth-,$(LEVELS)) layout bench early ci signoff clean-synth tools-check
+.PHONY: synth $(addprefix synth-,$(LEVELS)) layout bench early layout-signoff ci signoff clean-synth tools-check
 
 # ============================================================================
 # Tools
@@ -85,7 +85,21 @@ early: $(foreach level,$(LEVELS),$(EARLY_INPUT_$(level)))
 	$(foreach level,$(LEVELS),$(SIGNOFF) run signoff/$(level).toml --early $(EARLY_INPUT_$(level)) -j $(SIGNOFF_JOBS) --out build/signoff/$(level).early || status=1;) \
 	exit $$status
 
-ci: bench early $(CI_EXTRA)
+# The routed levels are held to the sign-off command's macro, grid, routing
+# and slack checks, so that an illegal macro, an unconnected supply, an
+# unrouted net, a router violation or negative slack fails CI unless
+# signoff/pending lists it.
+# The top is routed in CI but its final report does not finish yet, so it
+# is held to these checks once it does.
+LAYOUT_CHECKS        ?= macros,grid,routing,slack
+LAYOUT_SIGNOFF_LEVELS ?= mtu_slice
+
+layout-signoff: $(addprefix final-,$(LAYOUT_SIGNOFF_LEVELS))
+	status=0; \
+	$(foreach level,$(LAYOUT_SIGNOFF_LEVELS),$(SIGNOFF) run signoff/$(level).toml --only $(LAYOUT_CHECKS) -j $(SIGNOFF_JOBS) --out build/signoff/$(level).layout || status=1;) \
+	exit $$status
+
+ci: bench early $(CI_EXTRA) layout-signoff
 
 # A whole run takes tens of minutes and most of the memory, so the levels run
 # one after the other, the slice first.
