@@ -15,4 +15,5 @@ place-1     mtu_top     placement         -741.1    -26,809    n/a    n/a       
 place-2     mtu_slice   placement, L=32   n/a       n/a        n/a    n/a       n/a    84,963 instances
 place-2     mtu_slice   placement, L=16   n/a       n/a        n/a    n/a       n/a    78,831 instances
 synth-2     mtu_slice   synthesis, L=16   -46.9     not read   n/a    n/a       n/a    9,906 um2 cells, 61,711 logic
+signoff-1   mtu_slice   whole sign-off    +0.8      0          +4.9   0         0      83,273 cells, 66.4% utilization
 ==========  ==========  ================  ========  =========  =====  ========  =====  ===============================
