@@ -10,9 +10,10 @@ register-file macros. The specification is `doc/specification.rst`.
 
 ![Routed slice](doc/images/mtu_slice.png)
 
-**Status: not signed off.** The slice has passed one whole sign-off run with
-three open items, and the top has been placed and routed but has not yet
-completed a whole run. The open items are listed in `signoff/pending`.
+**Status: not signed off.** The slice has passed one whole sign-off run but
+for its static IR drop and its run record, and the top has been placed and
+routed once but has not yet completed a whole run. The open items are listed
+in `signoff/pending`.
 
 ## Targets and results
 
@@ -24,7 +25,7 @@ timing are estimates.
 
 | Target | Limit | mtu_slice | mtu_top | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 740.7 ps | +0.8 ps slack (estimate) | open | signoff-1 |
+| Core clock, setup at SS, 0.63 V, 100 C | 740.7 ps | +0.8 ps slack (estimate) | -92.6 ps after repair (open) | signoff-1, route-top-1 |
 | Hold at every corner | 10 ps uncertainty | +4.9 ps slack (FF) | open | signoff-1 |
 | Shift mode, 100 MHz | 10 ns | +205 ps setup, +4.9 ps hold | open | signoff-1 |
 | Ring clock | 5000 ps | met | open | signoff-1 |
@@ -38,7 +39,7 @@ timing are estimates.
 | Clock trunk on M5-M6 (slice), M6-M7 (top) | at least 95% | 99.3% core, 95.3% ring | open | trunk report |
 | Static IR drop, slice / top share | 0.5% / 1.5% | 2.11% (miss) | open | signoff-1 |
 | Top plain channels | at most 10 um | n/a | 8.0 to 8.6 um (placed) | CI channels |
-| DRC, LVS, routing | clean | clean | open | signoff-1 |
+| DRC, LVS, routing | clean | clean | 1,484 router violations (open) | signoff-1, route-top-1 |
 | Power on the workload | none | 147 mW at TT (estimate) | open | signoff-1 |
 
 ## Use
