@@ -95,7 +95,7 @@ puts "synth: $level from [llength $rtl_files] RTL files, black boxes: $boxes"
 # while a shorter period earns nothing. The SDC's other times scale with it.
 set_free_period -least 660
 
-# The SDC reads the grade script beside it and the sign-off helper.
+# The SDC reads the grade script beside it and the sign-off procedures.
 set ::env(DESIGN_HOME) [file normalize flow]
 read_sdc -read_dir /opt/signoff flow/constraints/$level.sdc
 
