@@ -113,6 +113,9 @@ module mtu_top (
   wire         hub_local_out_valid;
   wire [63:0]  hub_local_out_data;
 
+  wire [79:0] slice_scan_in;
+  wire [79:0] slice_scan_out;
+
   mtu_slice u_slice0 (
     .core_clk       (core_clk),
     .ring_clk       (ring_clk),
@@ -133,8 +136,8 @@ module mtu_top (
     .ring_out_valid (slice0_ring_out_valid),
     .ring_out_data  (slice0_ring_out_data),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[19:0]),
-    .scan_out       (scan_out[19:0])
+    .scan_in        (slice_scan_in[19:0]),
+    .scan_out       (slice_scan_out[19:0])
   );
 
   mtu_slice u_slice1 (
@@ -157,8 +160,8 @@ module mtu_top (
     .ring_out_valid (slice1_ring_out_valid),
     .ring_out_data  (slice1_ring_out_data),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[39:20]),
-    .scan_out       (scan_out[39:20])
+    .scan_in        (slice_scan_in[39:20]),
+    .scan_out       (slice_scan_out[39:20])
   );
 
   mtu_slice u_slice2 (
@@ -181,8 +184,8 @@ module mtu_top (
     .ring_out_valid (slice2_ring_out_valid),
     .ring_out_data  (slice2_ring_out_data),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[59:40]),
-    .scan_out       (scan_out[59:40])
+    .scan_in        (slice_scan_in[59:40]),
+    .scan_out       (slice_scan_out[59:40])
   );
 
   mtu_slice u_slice3 (
@@ -205,12 +208,18 @@ module mtu_top (
     .ring_out_valid (slice3_ring_out_valid),
     .ring_out_data  (slice3_ring_out_data),
     .scan_en        (scan_en),
-    .scan_in        (scan_in[79:60]),
-    .scan_out       (scan_out[79:60])
+    .scan_in        (slice_scan_in[79:60]),
+    .scan_out       (slice_scan_out[79:60])
   );
 
   // The top's own chains 80 to 84 are stitched in the layout.
   assign scan_out[84:80] = 5'd0;
+
+  // The slices' scan inputs and outputs are held at 0 outside shift, so that
+  // the chains between the west ports and slices up to 450 um away carry no
+  // timed path in func.
+  assign slice_scan_in  = scan_in[79:0] & {80{scan_en}};
+  assign scan_out[79:0] = slice_scan_out & {80{scan_en}};
 
   // --------------------------------------------------------------------------
   // Chunk link registers

@@ -554,7 +554,43 @@ if { $stage == "placed" } {
     }
   }
 
-  # Pins and output ports that a net reaches through repeaters
+  # Whether a net is driven from the scan_en port through repeaters
+  proc from_scan_enable { net } {
+    while { $net != "NULL" } {
+      foreach bterm [$net getBTerms] {
+        if { [$bterm getIoType] == "INPUT" } {
+          return [expr { [$bterm getName] == "scan_en" }]
+        }
+      }
+      set driver "NULL"
+      foreach iterm [$net getITerms] {
+        if { [$iterm isOutputSignal] } {
+          set driver [$iterm getInst]
+        }
+      }
+      if { $driver == "NULL" || ![is_repeater [[$driver getMaster] getName]] } {
+        return 0
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    return 0
+  }
+
+  # A two-input AND whose other input comes from scan_en passes the chain on,
+  # since the top holds the slices' scan pins at 0 outside shift.
+  proc scan_gate_passes { inst iterm } {
+    if { ![string match AND2x* [[$inst getMaster] getName]] } {
+      return 0
+    }
+    foreach other [$inst getITerms] {
+      if { [$other isInputSignal] && [$other getMTerm] != [$iterm getMTerm] } {
+        return [from_scan_enable [$other getNet]]
+      }
+    }
+    return 0
+  }
+
+  # Pins and output ports that a net reaches through repeaters and scan gates
   proc reached_pins { net } {
     set found {}
     set frontier [list $net]
@@ -571,7 +607,7 @@ if { $stage == "placed" } {
             continue
           }
           set inst [$iterm getInst]
-          if { [is_repeater [[$inst getMaster] getName]] } {
+          if { [is_repeater [[$inst getMaster] getName]] || [scan_gate_passes $inst $iterm] } {
             foreach output [$inst getITerms] {
               if { [$output isOutputSignal] && [$output getNet] != "NULL" } {
                 lappend next [$output getNet]
