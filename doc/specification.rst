@@ -531,7 +531,10 @@ Port                     Width    Dir    Edge   Meaning
 =======================  =======  =====  =====  ==============================================
 
 The top's own scan chains are 80 to 82 in the core domain, 83 in the trace
-domain and 84 in the ring domain.
+domain and 84 in the ring domain. The top holds the slices' ``scan_in`` pins
+and its own ``scan_out`` bits 0 to 79 at 0 while ``scan_en`` is 0, so that the
+chains between the west ports and the slices carry no timed path in
+``func``.
 
 9.3 Port budgets
 ----------------

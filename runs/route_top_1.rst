@@ -21,9 +21,12 @@ keep-outs and 97 others. The final report then stopped with::
 
     [ERROR RCX-0577] 339 faults of the layout; no parasitics are kept.
 
-The worst setup paths run from the slices' scan outputs to the top's west
+The worst setup paths ran from the slices' scan outputs to the top's west
 scan ports in func, where the chains leave slices up to 450 um away against
-a 100 ps outside budget. Gating the slices' scan outputs with ``scan_en`` at
-the top, so that they are constant in func, is the next change. The shorts
-lie at the slice edges and in the spine, where the trunk and the packing
-shifters meet on M6 and M7, and are open.
+a 100 ps outside budget, and then from the west scan inputs into the slices.
+The top now holds the slices' scan inputs and outputs at 0 while ``scan_en``
+is 0, with one AND gate a chain, so that these paths are constant in func.
+Placed again with that change (run place-top-2), the top's worst setup slack
+at SS went from -253.0 ps to -57.3 ps and its TNS from -2,633 ps to -228 ps.
+The worst paths are now the root's funnel input, from ``u_root.entry_chunk``,
+at -57.3 ps, against the trial target of -37 ps. The shorts are open.

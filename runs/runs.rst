@@ -17,4 +17,5 @@ place-2     mtu_slice   placement, L=16   n/a       n/a        n/a    n/a       
 synth-2     mtu_slice   synthesis, L=16   -46.9     not read   n/a    n/a       n/a    9,906 um2 cells, 61,711 logic
 signoff-1   mtu_slice   whole sign-off    +0.8      0          +4.9   0         0      83,273 cells, 66.4% utilization
 route-top-1 mtu_top     detailed route    -92.6     -1,242     -0.1   0         1,484  die 530.9 x 287.3 um
+place-top-2 mtu_top     placement         -57.3     -228       n/a    n/a       n/a    71.6% utilization, scan pins gated
 ==========  ==========  ================  ========  =========  =====  ========  =====  ===============================

@@ -25,7 +25,7 @@ timing are estimates.
 
 | Target | Limit | mtu_slice | mtu_top | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 740.7 ps | +0.8 ps slack (estimate) | -92.6 ps after repair (open) | signoff-1, route-top-1 |
+| Core clock, setup at SS, 0.63 V, 100 C | 740.7 ps | +0.8 ps slack (estimate) | -57.3 ps placed (open) | signoff-1, place-top-2 |
 | Hold at every corner | 10 ps uncertainty | +4.9 ps slack (FF) | open | signoff-1 |
 | Shift mode, 100 MHz | 10 ns | +205 ps setup, +4.9 ps hold | open | signoff-1 |
 | Ring clock | 5000 ps | met | open | signoff-1 |
