@@ -87,3 +87,16 @@ dropped and counted in ``intake_drops``. Records of one warp therefore reach
 D1 at least two cycles apart, and the record two ahead, in D3, is then the
 one that forwards. The counters' balance gains the intake drops, and the
 testbenches account for them.
+
+The top's placement after the first routing showed two long paths at the
+slow corner. The synchronized core reset ran from the west column to the
+four chunk links at the slices' edges, 158.6 ps short of the period, and the
+root's funnel shifter, from the entry register through 512 bits of an 8-bit
+shift into the align register, was 40.3 ps short. The core reset now reaches
+each of the top's units through a register of its own beside the unit, so
+that the top's units leave reset together one cycle later than before
+(specification section 7), and the shifter is split between the align stage
+(steps of 16 bits) and the funnel's input (0 to 15 bits), which changes no
+cycle at the ports. With both changes the top's worst slack after placement
+was +55.9 ps (run place-top-3). The top testbench passed unchanged, and its
+reset runs cover the later release.

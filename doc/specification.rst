@@ -250,6 +250,11 @@ Bits   Field           Meaning
 255:10 payload         tagged chunks
 =====  ==============  ======================================================================
 
+The root takes a chunk through an entry register and an align register into
+its funnel. The align stage shifts the tagged chunk to its offset in whole
+steps of 16 bits, and the last 0 to 15 bits of the shift follow at the
+funnel's input, so that the shifter is split between the two stages.
+
 The funnel holds 512 bits. The root writes a word whenever it holds 246
 bits or more, and accepts a chunk in a cycle in which at most 245 bits remain
 after that cycle's write. Since 245 + 267 = 512, the funnel never overflows
@@ -422,8 +427,15 @@ has an asynchronous reset. ``trace_rst_n`` is the AXI4-Stream ARESETn. It is
 released synchronously to ``trace_clk`` and resets the port's flops at the
 first ``trace_clk`` edge at which it is low, so ``trace_tvalid`` is 0 through
 the reset. The rest of the trace domain takes it through a synchronizer. A
-reset must be held for at least two cycles of its own clock. The interfaces
-between the levels tolerate releases that differ by a cycle.
+reset must be held for at least two cycles of its own clock. At the top, the
+synchronized core reset reaches each unit (the four chunk links, both leaf
+nodes, the root, the drain buffer's write side, the restart control and the
+hub) through a register of its own beside the unit, since the way from the
+synchronizer in the west column to the far links takes most of a cycle. The
+top's core units therefore leave reset together, one core cycle after the
+synchronizer. The interfaces between the levels tolerate releases that differ
+by up to two cycles: a slice sends no chunk until many cycles after its
+release.
 
 At power-up the three resets are asserted together and held for at least
 three ring cycles (15 ns). The ring domain's flops are unknown until its own
@@ -586,6 +598,20 @@ between slices 1 and 3, and the root at its west end beside the drain buffer,
 so that trace data flows east to west. The channels between slices and
 between a slice and the die edge are plain, at most 10 um wide, and hold only
 port buffers and repeaters.
+
+The slice's ``core_clk`` is distributed by an H-tree of 64 taps from the pin
+at the middle of the north edge, on M5 and M6. Each tap drives leaf buffers
+and copies of the clock gates, so that gated and free registers lie at the
+same depth, and the register files' clock pins hang on the register tree.
+The top's ``core_clk`` trunk runs on M6 and M7 from the west edge along the
+spine to the slices' clock pins, to an H-tree of the spine's registers and
+back to the west column. The top's registers are delayed by the slices'
+insertion delay less 35 ps, so that the observation inputs, which run from
+the top's pins straight into the slices, keep their budget. The trace clock
+is distributed in the west column from a root beside its pin to four taps,
+one for each quarter of its registers by height, and to two taps of its own
+for the drain buffer's read clocks. ``ring_clk`` gets a built tree at both
+levels.
 
 11. Timing
 ==========

@@ -102,7 +102,11 @@ module mtu_root (
   // --------------------------------------------------------------------------
   // A chunk is accepted only when the funnel then holds at most 245 bits, so
   // its tag lands at the stream offset modulo 246. The offset is known a cycle
-  // ahead, and the funnel shifter runs here, one stage before the funnel.
+  // ahead, and the funnel shifter runs here, one stage before the funnel, by
+  // whole steps of 16 bits. The last 0 to 15 bits of the shift follow at the
+  // funnel's input, beside the insert mask, so that each stage holds half of
+  // the shifter. The chunk is at most 267 bits and the coarse shift at most
+  // 240, so no bit of it is lost between the two steps.
   reg          aligned_valid;
   reg  [511:0] aligned_chunk;
   reg  [7:0]   aligned_offset;
@@ -119,7 +123,7 @@ module mtu_root (
   wire [7:0]   offset_wrapped  = (offset_sum >= TWO_PAYLOADS) ? offset_less_two
                                : (offset_sum >= PAYLOAD_BITS) ? offset_less_one
                                : offset_sum[7:0];
-  wire [511:0] shifted_chunk = {245'd0, entry_chunk} << stream_offset;
+  wire [511:0] shifted_chunk = {245'd0, entry_chunk} << {stream_offset[7:4], 4'd0};
 
   assign align_load = entry_valid & (aligned_valid ? accept : ~write_close);
 
@@ -201,7 +205,8 @@ module mtu_root (
     end
   endgenerate
 
-  wire [511:0] funnel_next = (insert_mask & aligned_chunk) | (~insert_mask & funnel_kept);
+  wire [511:0] aligned_data = aligned_chunk << aligned_offset[3:0];
+  wire [511:0] funnel_next  = (insert_mask & aligned_data) | (~insert_mask & funnel_kept);
 
   always @(posedge core_clk) begin
     funnel_data <= funnel_next;

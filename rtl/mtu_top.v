@@ -53,14 +53,15 @@ module mtu_top (
   // --------------------------------------------------------------------------
   // The slices take the raw resets and synchronize them themselves. The
   // AXI4-Stream port takes trace_rst_n directly.
-  wire core_reset;
   wire ring_reset;
   wire trace_reset;
+
+  wire core_reset_synced;
 
   mtu_reset_sync u_core_reset_sync (
     .clk   (core_clk),
     .rst_n (core_rst_n),
-    .reset (core_reset)
+    .reset (core_reset_synced)
   );
 
   mtu_reset_sync u_ring_reset_sync (
@@ -74,6 +75,30 @@ module mtu_top (
     .rst_n (trace_rst_n),
     .reset (trace_reset)
   );
+
+  // --------------------------------------------------------------------------
+  // Core reset tree
+  // --------------------------------------------------------------------------
+  // The core reset leaves the synchronizer in the west column and reaches
+  // each unit of the top through a register of its own, placed beside the
+  // unit, so that the long way across the spine has a whole cycle. Every unit
+  // of the top leaves reset in the same cycle, one core cycle after the
+  // synchronizer.
+  reg  [3:0] core_reset_link;
+  reg  [1:0] core_reset_leaf;
+  reg        core_reset_root;
+  reg        core_reset_drain;
+  reg        core_reset_restart;
+  reg        core_reset_hub;
+
+  always @(posedge core_clk) begin
+    core_reset_link    <= {4{core_reset_synced}};
+    core_reset_leaf    <= {2{core_reset_synced}};
+    core_reset_root    <= core_reset_synced;
+    core_reset_drain   <= core_reset_synced;
+    core_reset_restart <= core_reset_synced;
+    core_reset_hub     <= core_reset_synced;
+  end
 
   // --------------------------------------------------------------------------
   // Slices
@@ -248,7 +273,7 @@ module mtu_top (
 
   mtu_tree_link u_link0 (
     .core_clk      (core_clk),
-    .core_reset    (core_reset),
+    .core_reset    (core_reset_link[0]),
     .scan_en       (scan_en),
     .restart       (restart),
     .chunk_valid   (slice0_chunk_valid),
@@ -264,7 +289,7 @@ module mtu_top (
 
   mtu_tree_link u_link1 (
     .core_clk      (core_clk),
-    .core_reset    (core_reset),
+    .core_reset    (core_reset_link[1]),
     .scan_en       (scan_en),
     .restart       (restart),
     .chunk_valid   (slice1_chunk_valid),
@@ -280,7 +305,7 @@ module mtu_top (
 
   mtu_tree_link u_link2 (
     .core_clk      (core_clk),
-    .core_reset    (core_reset),
+    .core_reset    (core_reset_link[2]),
     .scan_en       (scan_en),
     .restart       (restart),
     .chunk_valid   (slice2_chunk_valid),
@@ -296,7 +321,7 @@ module mtu_top (
 
   mtu_tree_link u_link3 (
     .core_clk      (core_clk),
-    .core_reset    (core_reset),
+    .core_reset    (core_reset_link[3]),
     .scan_en       (scan_en),
     .restart       (restart),
     .chunk_valid   (slice3_chunk_valid),
@@ -327,7 +352,7 @@ module mtu_top (
 
   mtu_leaf u_leaf_a (
     .core_clk     (core_clk),
-    .core_reset   (core_reset),
+    .core_reset   (core_reset_leaf[0]),
     .scan_en      (scan_en),
     .restart      (restart),
     .input0_valid (link0_valid),
@@ -347,7 +372,7 @@ module mtu_top (
 
   mtu_leaf u_leaf_b (
     .core_clk     (core_clk),
-    .core_reset   (core_reset),
+    .core_reset   (core_reset_leaf[1]),
     .scan_en      (scan_en),
     .restart      (restart),
     .input0_valid (link1_valid),
@@ -372,7 +397,7 @@ module mtu_top (
 
   mtu_root u_root (
     .core_clk      (core_clk),
-    .core_reset    (core_reset),
+    .core_reset    (core_reset_root),
     .scan_en       (scan_en),
     .restart       (restart),
     .flush_cycles  (root_flush_cycles),
@@ -406,7 +431,7 @@ module mtu_top (
 
   mtu_drain_buffer u_drain_buffer (
     .core_clk           (core_clk),
-    .core_reset         (core_reset),
+    .core_reset         (core_reset_drain),
     .trace_clk          (trace_clk),
     .trace_reset        (trace_reset),
     .write_valid        (word_valid),
@@ -425,7 +450,7 @@ module mtu_top (
 
   mtu_restart_control u_restart_control (
     .core_clk      (core_clk),
-    .core_reset    (core_reset),
+    .core_reset    (core_reset_restart),
     .restart_start (restart_start),
     .core_idle     (core_idle),
     .restart       (restart),
@@ -470,7 +495,7 @@ module mtu_top (
   // --------------------------------------------------------------------------
   mtu_hub_control u_hub_control (
     .core_clk           (core_clk),
-    .core_reset         (core_reset),
+    .core_reset         (core_reset_hub),
     .trace_clk          (trace_clk),
     .trace_reset        (trace_reset),
     .ring_clk           (ring_clk),
