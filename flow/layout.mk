@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# layout.mk  layout flow from the netlist through placement
+# layout.mk  layout flow from the netlist to GDS and views
 # ----------------------------------------------------------------------------
 LAYOUT_LEVELS  := mtu_slice mtu_top
 LAYOUT_THREADS := 8
@@ -21,8 +21,8 @@ SYNTH_NETLIST_mtu_top   ?= build/mtu_top/synth/synth.v
 LAYOUT_SDC_mtu_slice    ?= flow/constraints/mtu_slice.sdc
 LAYOUT_SDC_mtu_top      ?= flow/constraints/mtu_top.sdc
 
-# The top places the slice by the abstract of its placed layout, whose LEF
-# and Liberty views are written together.
+# The top places the slice by the views of its routed layout, whose LEF and
+# Liberty are written together.
 SLICE_ABSTRACT          := build/mtu_slice/layout/abstract
 LAYOUT_BLOCKS_mtu_top   := $(SLICE_ABSTRACT)/mtu_slice.lef \
                            $(foreach corner,slow typical fast,$(SLICE_ABSTRACT)/mtu_slice_$(corner).lib)
@@ -128,7 +128,7 @@ $$($(1)_RESULTS)/2_1_floorplan.odb: $$($(1)_RESULTS)/1_synth.odb $$($(1)_SETTING
 	$$(call run_stage,$(1),2_1_floorplan,do-2_1_floorplan)
 
 $$($(1)_RESULTS)/2_2_floorplan_macro.odb: $$($(1)_RESULTS)/2_1_floorplan.odb $$($(1)_SETTINGS) \
-    flow/$(1)/macros.tcl
+    flow/$(1)/macros.tcl flow/scripts/macro_edges.tcl
 	$$(call run_stage,$(1),2_2_floorplan_macro,do-2_2_floorplan_macro)
 
 $$($(1)_RESULTS)/2_3_floorplan_tapcell.odb: $$($(1)_RESULTS)/2_2_floorplan_macro.odb $$($(1)_SETTINGS) \
@@ -136,7 +136,7 @@ $$($(1)_RESULTS)/2_3_floorplan_tapcell.odb: $$($(1)_RESULTS)/2_2_floorplan_macro
 	$$(call run_stage,$(1),2_3_floorplan_tapcell,do-2_3_floorplan_tapcell)
 
 $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/2_3_floorplan_tapcell.odb $$($(1)_SETTINGS) \
-    flow/$(1)/pdn.tcl
+    flow/$(1)/pdn.tcl $$(wildcard flow/$(1)/bumps.tcl)
 	$$(call run_stage,$(1),2_floorplan,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
 
 # placement: first placement and scan stitch, timing-driven placement,
@@ -167,7 +167,8 @@ $$($(1)_RESULTS)/5_1_grt.odb: $$($(1)_RESULTS)/4_cts.odb $$($(1)_SETTINGS) \
     $$(LAYOUT_SDC_$(1)) flow/grade.tcl
 	$$(call run_stage,$(1),5_1_grt,do-5_1_grt)
 
-$$($(1)_RESULTS)/5_2_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_SETTINGS)
+$$($(1)_RESULTS)/5_2_route.odb: $$($(1)_RESULTS)/5_1_grt.odb $$($(1)_SETTINGS) \
+    flow/scripts/route_eco.tcl
 	$$(call run_stage,$(1),5_2_route,do-5_2_route)
 
 # filler cells, then the final database and DEF, written before extraction

@@ -57,36 +57,55 @@ export PDN_TCL              = $(LEVEL_DIR)/pdn.tcl
 # Clock trees
 # ============================================================================
 # The core clock's trunk is an H-tree from the pin with 64 taps, each of
-# which drives leaf buffers and copies of the clock gates. The tree builder
-# works only below the ring clock's pin.
-export CLOCK_PORTS          = core_clk ring_clk
-export CLOCK_TRUNK_PORT     = core_clk
-export CLOCK_TRUNK_LEVELS   = 6
-export CLOCK_TRUNK_BUFFER   = BUFx12f_ASAP7_75t_L
-export CLOCK_LEAF_BUFFER    = BUFx12f_ASAP7_75t_L
-export CLOCK_LEAF_FANOUT    = 32
-export CLOCK_GATE_CELL      = ICGx4_ASAP7_75t_L
-export CLOCK_MACRO_MASTERS  = fakeregfile*
-export CLOCK_MACRO_BUFFER   = BUFx12f_ASAP7_75t_L
-export CLOCK_WIRE_LAYER     = M5
+# which drives leaf buffers and copies of the clock gates. A tap more than
+# half a step before the registers' mean arrival gets a buffer ahead of it,
+# since the registers at the ports must lie within 37 ps of that mean. The
+# tree builder works only below the ring clock's pin.
+export CLOCK_PORTS           = core_clk ring_clk
+export CLOCK_TRUNK_PORT      = core_clk
+export CLOCK_TRUNK_LEVELS    = 6
+export CLOCK_TRUNK_BUFFER    = BUFx12f_ASAP7_75t_L
+export CLOCK_LEAF_BUFFER     = BUFx12f_ASAP7_75t_L
+export CLOCK_LEAF_FANOUT     = 32
+export CLOCK_GATE_CELL       = ICGx4_ASAP7_75t_L
+export CLOCK_MACRO_MASTERS   = fakeregfile*
+export CLOCK_MACRO_BUFFER    = BUFx12f_ASAP7_75t_L
+export CLOCK_MACRO_REACH_UM  = 15
+export CLOCK_STRAP_LAYER     = M5
+export CLOCK_WIRE_LAYER      = M5
+export CLOCK_BALANCE_AIM     = mean
 export CLOCK_BALANCE_STEP_PS = 25
-export CLOCK_BLOCK_LIBS     =
-export TRUNK_CLOCKS         = core_clk ring_clk
-export TRUNK_LAYERS         = M5 M6
-export TRUNK_SHARE          = 0.95
-export CLOCK_TREE_ARGS      = -sink_clustering_enable -repair_clock_nets
-export PRE_CTS_TCL          = $(LAYOUT_SCRIPTS)/clock_htree.tcl
-export POST_CTS_TCL         = $(LAYOUT_SCRIPTS)/clock_repair.tcl
-export LAYOUT_SDC_FILE      = $(SDC_FILE)
+export CLOCK_BALANCE_ROUNDS  = 2
+export CLOCK_BALANCE_LEAD_PS = 0
+export CLOCK_BALANCE_BUFFER  = BUFx8_ASAP7_75t_L
+export CLOCK_BLOCK_LIBS      =
+export TRUNK_CLOCKS          = core_clk ring_clk
+export TRUNK_LAYERS          = M5 M6
+export TRUNK_SHARE           = 0.95
+export CLOCK_TREE_ARGS       = -sink_clustering_enable -repair_clock_nets
+export PRE_CTS_TCL           = $(LAYOUT_SCRIPTS)/clock_htree.tcl
+export POST_CTS_TCL          = $(LAYOUT_SCRIPTS)/clock_repair.tcl
+export LAYOUT_SDC_FILE       = $(SDC_FILE)
 
 # ============================================================================
 # Repair after the tree
 # ============================================================================
-export SKIP_CTS_REPAIR_TIMING  = 1
-export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL   = $(LAYOUT_SCRIPTS)/route_repair.tcl
-export HOLD_SLACK_MARGIN       = 5
-export CLOCK_SETUP_HOLD_MARGIN = -15
+export SKIP_CTS_REPAIR_TIMING       = 1
+export SKIP_INCREMENTAL_REPAIR      = 1
+export POST_GLOBAL_ROUTE_TCL        = $(LAYOUT_SCRIPTS)/route_repair.tcl
+# Hold buffers that leave a path short of setup after routing are taken
+# off where the hold slack at both corners allows.
+export POST_DETAIL_ROUTE_TCL        = $(LAYOUT_SCRIPTS)/route_eco.tcl
+export ROUTE_ECO_SETUP_PS           = 10
+export ROUTE_ECO_HOLD_PS            = 8
+export KEEP_PORT_BUFFERS            = 0
+# Setup is repaired to 10 ps, since the sign-off extraction left the ports'
+# input paths up to 5 ps worse than the flow's own.
+export SETUP_SLACK_MARGIN           = 10
+export HOLD_SLACK_MARGIN            = 5
+export CLOCK_SETUP_HOLD_MARGIN      = -15
+export CLOCK_HOLD_SETUP_MARGIN      = 30
+export CLOCK_LATE_HOLD_SETUP_MARGIN = 20
 
 # ============================================================================
 # Routing layers

@@ -51,6 +51,7 @@ export MACRO_PLACEMENT_TCL  = $(LEVEL_DIR)/macros.tcl
 export MACRO_PLACE_HALO     = 2 2
 export MACRO_ROWS_HALO_X    = 2
 export MACRO_ROWS_HALO_Y    = 2
+export MACRO_EDGE_BLOCK_UM  = 0.2
 export TAPCELL_TCL          = $(LAYOUT_SCRIPTS)/tapcell.tcl
 export PDN_TCL              = $(LEVEL_DIR)/pdn.tcl
 export POST_PDN_TCL         = $(LEVEL_DIR)/bumps.tcl
@@ -69,7 +70,7 @@ export TOP_BUMP_SIZE_UM      = 10
 # ============================================================================
 # The core clock's trunk runs along the spine to the slices and to H-trees
 # of the spine's and the west column's registers; the trace clock's is a root
-# and one tap. Taps drive leaf buffers and gate copies. The balance after the
+# at the port, two halves and four taps. Taps drive leaf buffers and gate copies. The balance after the
 # tree delays the top's registers by the slices' insertion delay, read from
 # their slow view, less a lead. The observation inputs run straight from the
 # top's pins into the slices, counted from the top's registers' mean
@@ -81,10 +82,20 @@ export CLOCK_TRUNK_BUFFER      = BUFx24_ASAP7_75t_L
 export CLOCK_SPINE_LEVELS      = 4
 export CLOCK_LEAF_BUFFER       = BUFx12f_ASAP7_75t_L
 export CLOCK_LEAF_FANOUT       = 32
+# A gate copy drives fewer registers than a leaf buffer, since the ICGx4
+# driving 32 left up to 114 ps of clock slew at the slow corner.
+export CLOCK_GATE_FANOUT       = 16
 export CLOCK_GATE_CELL         = ICGx4_ASAP7_75t_L
+export CLOCK_TAP_LOAD_LIMIT    = 12
 export CLOCK_MACRO_MASTERS     = fakeregfile*
 export CLOCK_MACRO_BUFFER      = BUFx12f_ASAP7_75t_L
+# A macro's clock buffer stands at the macro unless its leaf driver lies
+# over 60 um away, since buffers beside the drivers left the drain buffer's
+# long clock wires at 122 ps of slew.
+export CLOCK_MACRO_REACH_UM    = 60
+export CLOCK_STRAP_LAYER       = M5
 export CLOCK_WIRE_LAYER        = M5
+export CLOCK_BALANCE_AIM       = latest
 export CLOCK_BALANCE_STEP_PS   = 25
 export CLOCK_BALANCE_ROUNDS    = 24
 export CLOCK_BALANCE_LEAD_PS   = 35
@@ -102,11 +113,18 @@ export LAYOUT_SDC_FILE         = $(SDC_FILE)
 # ============================================================================
 # Repair after the tree
 # ============================================================================
-export SKIP_CTS_REPAIR_TIMING  = 1
-export SKIP_INCREMENTAL_REPAIR = 1
-export POST_GLOBAL_ROUTE_TCL   = $(LAYOUT_SCRIPTS)/route_repair.tcl
-export HOLD_SLACK_MARGIN       = 5
-export CLOCK_SETUP_HOLD_MARGIN = -15
+export SKIP_CTS_REPAIR_TIMING       = 1
+export SKIP_INCREMENTAL_REPAIR      = 1
+export POST_GLOBAL_ROUTE_TCL        = $(LAYOUT_SCRIPTS)/route_repair.tcl
+export KEEP_PORT_BUFFERS            = 1
+export PORT_BUFFER_CELL             = BUFx4_ASAP7_75t_R
+# The observation inputs run from the top's pins straight into the slices,
+# and their hold window is a few ps wide: the top repairs hold with a margin
+# of 15 ps, against 5 in the slice.
+export HOLD_SLACK_MARGIN            = 15
+export CLOCK_SETUP_HOLD_MARGIN      = -15
+export CLOCK_HOLD_SETUP_MARGIN      = 0
+export CLOCK_LATE_HOLD_SETUP_MARGIN = 0
 
 # ============================================================================
 # Routing layers

@@ -47,6 +47,11 @@ foreach column [dict get $geometry columns] first {0 4} {
   }
 }
 
+source $::env(LAYOUT_SCRIPTS)/macro_edges.tcl
+foreach name $macros {
+  block_pin_edge [$block findInst $name]
+}
+
 foreach name [concat $slices $macros] {
   set inst [$block findInst $name]
   set box  [$inst getBBox]

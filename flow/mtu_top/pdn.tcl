@@ -42,9 +42,13 @@ define_pdn_grid -name slice_grid -voltage_domains CORE -macro -cells mtu_slice \
 add_pdn_connect -grid slice_grid -layers {M6 M9} -cut_pitch $::env(TOP_MESH_CUT_PITCH_UM)
 
 # ============================================================================
-# Drain-buffer macros: their M4 rails join the M5 straps that cross them
+# Drain-buffer macros: M5 straps of their own over the M4 rails, joined to M6
 # ============================================================================
+# With only the core straps crossing them, the drain buffer's register files
+# dropped 5.1% of the supply. As in the slice, each gets M5 straps every
+# 0.54 um, and the core grid reaches the macro's edge.
 define_pdn_grid -name macro_grid -voltage_domains CORE -macro -cells fakeregfile_128x64 \
-  -halo [list $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y) \
-    $::env(MACRO_ROWS_HALO_X) $::env(MACRO_ROWS_HALO_Y)]
+  -halo {0 0 0 0}
+add_pdn_stripe  -grid macro_grid -layer M5 -width 0.12 -spacing 0.072 -pitch 0.54 -offset 0.3
 add_pdn_connect -grid macro_grid -layers {M4 M5}
+add_pdn_connect -grid macro_grid -layers {M5 M6}

@@ -58,6 +58,10 @@ foreach name $west {
     error "pin $name is not a port of mtu_top"
   }
   set layer [lindex {M4 M6} [expr { $index % 2 }]]
+  # The clock pins take M6, on which their trunks start.
+  if { $name in {core_clk trace_clk ring_clk} } {
+    set layer M6
+  }
   place_pin -pin_name $name -layer $layer -force_to_die_boundary \
     -location [list $die_x0 [expr { $die_y0 + 4.0 + ($index + 0.5) * $pitch }]]
   incr index

@@ -10,8 +10,55 @@ proc microns { value } {
   return [expr { double($value) / [[ord::get_db_block] getDbUnitsPerMicron] }]
 }
 
-# A trunk buffer is placed with its middle at x y, in the row that holds y,
-# and kept from later repair.
+# Middles between each supply strap and the ground strap beside it on a
+# layer, in database units. A clock buffer draws much current, and the thin
+# rails from it to the nearest strap dropped the most supply in the slice,
+# so clock buffers stand with their middle there.
+proc strap_middles { layer_name } {
+  set block [ord::get_db_block]
+  set layer [[[ord::get_db] getTech] findLayer $layer_name]
+  foreach net_name {VDD VSS} {
+    set middles($net_name) {}
+    set net [$block findNet $net_name]
+    if { $net == "NULL" } {
+      return {}
+    }
+    foreach swire [$net getSWires] {
+      foreach box [$swire getWires] {
+        if { ![$box isVia] && [$box getTechLayer] == $layer && [$box getDY] > [$box getDX] } {
+          lappend middles($net_name) [expr { ([$box xMin] + [$box xMax]) / 2 }]
+        }
+      }
+    }
+    set middles($net_name) [lsort -integer -unique $middles($net_name)]
+  }
+  set result {}
+  foreach supply $middles(VDD) {
+    foreach ground $middles(VSS) {
+      if { $ground > $supply } {
+        lappend result [expr { ($supply + $ground) / 2 }]
+        break
+      }
+    }
+  }
+  return $result
+}
+
+proc nearest_strap { x_dbu } {
+  if { ![info exists ::clock_strap_middles] || [llength $::clock_strap_middles] == 0 } {
+    return $x_dbu
+  }
+  set best [lindex $::clock_strap_middles 0]
+  foreach middle $::clock_strap_middles {
+    if { abs($middle - $x_dbu) < abs($best - $x_dbu) } {
+      set best $middle
+    }
+  }
+  return $best
+}
+
+# A clock buffer is placed with its middle at x y, moved to the nearest strap
+# middle, in the row that holds y.
 proc trunk_buffer { name master_name x y input_net output_net } {
   set block  [ord::get_db_block]
   set master [[ord::get_db] findMaster $master_name]
@@ -32,7 +79,7 @@ proc trunk_buffer { name master_name x y input_net output_net } {
   set site [[lindex [$block getRows] 0] getSite]
   set step [$site getWidth]
   set core [$block getCoreArea]
-  set left [expr { [dbu $x] - [$master getWidth] / 2 }]
+  set left [expr { [nearest_strap [dbu $x]] - [$master getWidth] / 2 }]
   set left [expr { [$core xMin] + round(double($left - [$core xMin]) / $step) * $step }]
   $inst setOrient $orientation
   $inst setLocation $left $row_y
@@ -160,6 +207,11 @@ proc attach_macro_clock_pins { detached buffer_master } {
     }
     if { $best == "" } {
       error "no leaf driver of $clock_source for $inst_name"
+    }
+    # A buffer far from its leaf driver stands beside the driver, so that the
+    # tap's net does not reach out to the macro.
+    if { $best_distance > $::env(CLOCK_MACRO_REACH_UM) } {
+      lassign [pin_location [$best findITerm A]] x y
     }
     set net [clock_net "macro_clock_${index}_net"]
     set buffer [trunk_buffer "macro_clock_buffer_$index" $buffer_master $x $y \
@@ -433,11 +485,45 @@ proc gate_leaves { trunk gates taps fanout gate_cell } {
         incr ::clock_gate_copies
       }
       lassign [group_middle $group] x y
-      $copy setLocation [dbu $x] [dbu $y]
+      $copy setLocation [expr { [nearest_strap [dbu $x]] - [$master getWidth] / 2 }] [dbu $y]
       $copy setPlacementStatus PLACED
       [$copy findITerm CLK] connect [dict get $trunk $tap net]
       incr copies
     }
   }
   return $copies
+}
+
+# ============================================================================
+# Loads of one tap net
+# ============================================================================
+# A spine tap of the top drove some sixty gate copies of the chunk links'
+# entry registers, and their clock pins saw 238 ps of slew at the slow
+# corner. Where a tap drives more leaf buffers and gates than limit, a buffer
+# at the middle of each group of them takes them over, so that every load of
+# the tap sits one buffer deeper. The balance after the tree then allows for
+# the buffer's delay.
+proc buffer_tap_loads { trunk taps limit cell } {
+  set buffers 0
+  foreach tap $taps {
+    set net   [dict get $trunk $tap net]
+    set loads [located_sinks $net]
+    if { [llength $loads] <= $limit } {
+      continue
+    }
+    set prefix "[$net getName]_loads"
+    set index 0
+    foreach group [sink_groups $loads $limit] {
+      set output [clock_net "${prefix}_${index}_net"]
+      foreach entry $group {
+        set iterm [lindex $entry 0]
+        $iterm disconnect
+        $iterm connect $output
+      }
+      trunk_buffer "${prefix}_$index" $cell {*}[group_middle $group] $net $output
+      incr index
+      incr buffers
+    }
+  }
+  return $buffers
 }

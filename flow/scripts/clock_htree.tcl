@@ -7,6 +7,7 @@ set block  [ord::get_db_block]
 set clock  $::env(CLOCK_TRUNK_PORT)
 set ::clock_gate_copies 0
 set ::clock_tree_roots  [dict create]
+set ::clock_strap_middles [strap_middles $::env(CLOCK_STRAP_LAYER)]
 set levels $::env(CLOCK_TRUNK_LEVELS)
 
 # The platform's clock wire is 51 ohm/um; the tree runs on M5, at 19.
@@ -75,14 +76,24 @@ hold_trunk $trunk {}
 # ============================================================================
 # The tree builder works only below the ports of the other clocks.
 set tree_nets {}
+set ::clock_tree_ports {}
 foreach port $::env(CLOCK_PORTS) {
   set bterm [$block findBTerm $port]
   if { $port != $clock && $bterm != "NULL" } {
     lappend tree_nets [[$bterm getNet] getName]
+    lappend ::clock_tree_ports $port
   }
 }
 set ::env(CTS_ARGS) [concat $::env(CLOCK_TREE_ARGS) [list -clk_nets $tree_nets]]
 dict set ::clock_tree_roots $clock [net_names [lmap tap $taps { dict get $trunk $tap net }]]
+
+# Each tap is a delay point of its own, so that a tap well before the
+# registers' mean arrival gets a buffer ahead of it.
+set ::clock_delay_points [dict create]
+foreach tap $taps {
+  dict set ::clock_delay_points [[dict get $trunk $tap inst] getName] \
+    [net_names [list [dict get $trunk $tap net]]]
+}
 
 puts "H-tree of $clock"
 puts [format "  %-28s %8d" "levels below the root" [expr { $levels + 1 }]]

@@ -7,16 +7,56 @@ source $::env(LAYOUT_SCRIPTS)/clock_cells.tcl
 # Macro clock pins onto the register tree
 # ============================================================================
 attach_macro_clock_pins $::macro_clock_pins $::env(CLOCK_MACRO_BUFFER)
+
+# ============================================================================
+# Tree roots in their pins' rows
+# ============================================================================
+# The tree builder may leave its root a few rows off the pin, and the jog to
+# it then lands on M2 and M3, in a trunk of only some 35 um. The root is
+# moved to the core's edge in the pin's row.
+set block [ord::get_db_block]
+set core  [$block getCoreArea]
+foreach port $::clock_tree_ports {
+  set net   [[$block findBTerm $port] getNet]
+  set loads {}
+  foreach iterm [$net getITerms] {
+    if { [$iterm isInputSignal] } {
+      lappend loads $iterm
+    }
+  }
+  if { [llength $loads] != 1 } {
+    continue
+  }
+  set root [[lindex $loads 0] getInst]
+  set pin  [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
+  set pin_x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
+  set pin_y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
+  set pin_y [expr { min(max($pin_y, [$core yMin]), [$core yMax] - 1) }]
+  set width [[$root getMaster] getWidth]
+  set step  [[[lindex [$block getRows] 0] getSite] getWidth]
+  set left  [expr { min(max($pin_x - $width / 2, [$core xMin]), [$core xMax] - $width) }]
+  set left  [expr { [$core xMin] + (($left - [$core xMin]) / $step) * $step }]
+  foreach row [$block getRows] {
+    set box [$row getBBox]
+    if { $pin_y >= [$box yMin] && $pin_y < [$box yMax] } {
+      $root setOrient [$row getOrient]
+      $root setLocation $left [$box yMin]
+      puts "Root [$root getName] of $port moved to ([microns $left], [microns [$box yMin]])"
+      break
+    }
+  }
+}
 detailed_placement
 
 # ============================================================================
 # Balance of the trees below the trunks
 # ============================================================================
 # The spread of the trees below each clock's taps is reported, by the mean
-# late arrival at each tap's registers, against the latest tree as the aim.
-# A hardened block's clock pin counts with the insertion delay of the
-# block's slow view, under the slow corner's late derate. Where the trunk
-# names delay points (the top's register branches), each round adds a buffer
+# late arrival at each tap's registers, against the aim: the latest tree, or
+# the mean over all registers (CLOCK_BALANCE_AIM). A hardened block's clock
+# pin counts with the insertion delay of the block's slow view, under the
+# slow corner's late derate. Where the trunk names delay points (the slice's
+# taps, the top's register branches), each round adds a buffer
 # ahead of a point while the mean of the trees below it lies more than half a
 # step (CLOCK_BALANCE_STEP_PS) before the aim less CLOCK_BALANCE_LEAD_PS; a
 # buffer's delay depends on its load, so a round adds one at most.
@@ -129,7 +169,17 @@ dict for {clock roots} $::clock_tree_roots {
     set pins($name) [tree_pins [$block findNet $name] $insertion_delays]
   }
   set latencies [tree_latencies $roots pins]
-  set aim [tcl::mathfunc::max {*}[dict values $latencies]]
+  if { $::env(CLOCK_BALANCE_AIM) == "mean" } {
+    set total 0.0
+    set count 0
+    dict for {name latency} $latencies {
+      set total [expr { $total + $latency * [llength $pins($name)] }]
+      incr count [llength $pins($name)]
+    }
+    set aim [expr { $total / $count }]
+  } else {
+    set aim [tcl::mathfunc::max {*}[dict values $latencies]]
+  }
   report_spread "$clock trees as built" $latencies $aim
   if { ![info exists ::clock_delay_points] } {
     continue

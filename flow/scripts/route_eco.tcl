@@ -1,0 +1,142 @@
+# ----------------------------------------------------------------------------
+# route_eco.tcl  hold buffers taken off paths short of setup
+# ----------------------------------------------------------------------------
+# Hold repair before routing pads the observation inputs for the fast
+# corner, and the routed layout then left a few of them a few ps short of
+# setup at the slow corner while they held over 20 ps of hold slack at the
+# fast one. On the routed and extracted layout, each endpoint short of
+# ROUTE_ECO_SETUP_PS at the slow corner loses the hold buffers on its path,
+# nearest the endpoint first, as long as its hold slack at each corner, under
+# that corner's derates, stays above ROUTE_ECO_HOLD_PS after the buffer's
+# delay there. The corners are named slow and fast, as their roles.
+# The nets are then routed again.
+source $::env(LAYOUT_SCRIPTS)/repair_corners.tcl
+
+set setup_aim $::env(ROUTE_ECO_SETUP_PS)
+set hold_aim  $::env(ROUTE_ECO_HOLD_PS)
+set block     [ord::get_db_block]
+
+# The session holds both corners, and each takes the extracted parasitics.
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/route_eco.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/route_eco.spef
+}
+
+# ============================================================================
+# Endpoints short of setup
+# ============================================================================
+read_constraints slow
+set endpoints {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
+                -endpoint_path_count 1 -slack_max $setup_aim] {
+  lappend endpoints [get_full_name [get_property $path endpoint]]
+}
+puts "Route ECO: [llength $endpoints] endpoints under $setup_aim ps of setup slack"
+
+# Hold buffers on each endpoint's latest path, nearest the endpoint first
+proc hold_buffers { endpoint } {
+  set path [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max -corner slow] 0]
+  set buffers {}
+  foreach point [get_property $path points] {
+    if { [regexp {^(hold[0-9]+)/Y$} [get_full_name [get_property $point pin]] -> inst] } {
+      set buffers [linsert $buffers 0 $inst]
+    }
+  }
+  return $buffers
+}
+
+# Delay of each buffer on the earliest path at one corner, and the path's
+# hold slack
+proc hold_view { endpoint corner } {
+  set path [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay min -corner $corner] 0]
+  set view [dict create slack [get_property $path slack]]
+  set last ""
+  foreach point [get_property $path points] {
+    set arrival [get_property $point arrival]
+    if { [regexp {^(hold[0-9]+)/Y$} [get_full_name [get_property $point pin]] -> inst] && $last != "" } {
+      dict set view $inst [expr { $arrival - $last }]
+    }
+    set last $arrival
+  }
+  return $view
+}
+
+set candidates [dict create]
+foreach endpoint $endpoints {
+  set buffers [hold_buffers $endpoint]
+  if { [llength $buffers] > 0 } {
+    dict set candidates $endpoint $buffers
+  }
+}
+
+set views [dict create]
+foreach role {fast slow} {
+  read_constraints $role
+  dict for {endpoint buffers} $candidates {
+    dict set views $endpoint $role [hold_view $endpoint $role]
+  }
+}
+
+# ============================================================================
+# Buffers to take off
+# ============================================================================
+read_constraints slow
+set removed {}
+dict for {endpoint buffers} $candidates {
+  set setup [get_property [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max -corner slow] 0] slack]
+  set slack(fast) [dict get $views $endpoint fast slack]
+  set slack(slow) [dict get $views $endpoint slow slack]
+  foreach buffer $buffers {
+    if { $setup >= $setup_aim || $buffer in $removed } {
+      break
+    }
+    set fits 1
+    foreach role {fast slow} {
+      set view [dict get $views $endpoint $role]
+      if { ![dict exists $view $buffer] \
+             || $slack($role) - [dict get $view $buffer] < $hold_aim } {
+        set fits 0
+      }
+    }
+    if { !$fits } {
+      break
+    }
+    foreach role {fast slow} {
+      set slack($role) [expr { $slack($role) - [dict get $views $endpoint $role $buffer] }]
+    }
+    set setup [expr { $setup + [dict get $views $endpoint slow $buffer] }]
+    lappend removed $buffer
+  }
+  puts [format "Route ECO: %-48s hold %6.1f fast %6.1f slow, setup about %6.1f" \
+    $endpoint $slack(fast) $slack(slow) $setup]
+}
+
+# ============================================================================
+# Removal and routing
+# ============================================================================
+puts "Route ECO: [llength $removed] hold buffers taken off"
+if { [llength $removed] > 0 } {
+  set nets {}
+  foreach name $removed {
+    set inst [$block findInst $name]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  global_route -start_incremental
+  remove_buffers {*}$removed
+  foreach name [lsort -unique $nets] {
+    set net [$block findNet $name]
+    if { $net != "NULL" && [$net getWire] != "NULL" } {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
+    -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
+}
