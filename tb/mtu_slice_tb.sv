@@ -1080,6 +1080,24 @@ module mtu_slice_tb;
                FORM_RAW, -1, "o(k) equal to o(k-1)", 12);
     end
 
+    // Lanes 0, k and k + 1 on a stride, with o(1) carrying bits above bit 20
+    // as well. Every step matches the stride in its low 21 bits, so only the
+    // width of lane k's offset makes the record raw.
+    for (int lane = 1; lane < 32; lane++) begin
+      bit [1535:0] offsets;
+      bit [31:0]   mask;
+      bit [47:0]   stride;
+      bit [47:0]   high;
+      mask    = 32'd1 | (32'd1 << lane) | ((lane < 31) ? 32'd2 << lane : 32'd0);
+      stride  = mtu_sign_extend(48'(stimulus.random32()), 16);
+      high    = (stimulus.random48() | (48'd1 << (21 + lane % 27))) & ~48'h1f_ffff;
+      offsets = '0;
+      offsets[48 +: 48] = stride + high;
+      offsets[96 +: 48] = 2 * stride;
+      directed(stimulus.build(9'(320 + lane), 4'(lane), mask, stimulus.random48(), offsets),
+               FORM_RAW, -1, "one offset wider than 21 bits", 12);
+    end
+
     // single lanes and every base delta length
     warp = 9'd40;
     directed(make_stride(warp, 4'h2, 32'h0000_0001, 48'h0000_4000_0000, 0), FORM_STRIDE, 2, "lane 0", 2);

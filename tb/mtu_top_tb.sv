@@ -11,6 +11,7 @@ module mtu_top_tb;
   localparam int    SLICES         = 4;
   localparam int    HUB            = 0;
   localparam real   WATCHDOG_NS    = 40000.0;
+  localparam int    DIRECTED_GAP   = 12;
 
   // slice registers
   localparam int    REG_CONTROL    = 0;
@@ -186,6 +187,8 @@ module mtu_top_tb;
   bit [47:0]         warp_base [SLICES][512];
   int                recent_warp [SLICES][4];
   int                broken_rank [SLICES];
+  mtu_instruction_t  directed [SLICES][$];
+  int                directed_wait [SLICES];
   mtu_instruction_t  presented [SLICES];
   longint            core_cycle;
   longint            offered_cycles;
@@ -385,6 +388,32 @@ module mtu_top_tb;
     return instruction;
   endfunction
 
+  // Lanes 0, lane and lane + 1 on a 16-bit stride, but lane's offset also
+  // carries bits above bit 20. Every step matches the stride in its low 21
+  // bits, so only the width of that one offset makes the record raw.
+  function automatic mtu_instruction_t wide_lane_instruction(input int lane);
+    mtu_instruction_t instruction;
+    bit [47:0]        base;
+    bit [47:0]        stride;
+    bit [47:0]        high;
+
+    instruction.valid = 1'b1;
+    instruction.op    = 4'(random_below(main_random, 16));
+    instruction.warp  = 9'(random_below(main_random, 512));
+    instruction.mask  = 32'd1 | (32'd1 << lane) | ((lane < 31) ? 32'd1 << (lane + 1) : 32'd0);
+    for (int position = 0; position < 32; position++)
+      instruction.address[48*position +: 48] = random48(main_random);
+
+    base   = random48(main_random);
+    stride = 48'($signed(16'(next_random(main_random))));
+    high   = (random48(main_random) | (48'd1 << (21 + random_below(main_random, 27)))) & ~48'h1f_ffff;
+    instruction.address[0 +: 48]          = base;
+    instruction.address[48*lane +: 48]    = base + stride + high;
+    if (lane < 31)
+      instruction.address[48*(lane+1) +: 48] = base + 2 * stride;
+    return instruction;
+  endfunction
+
   // ==========================================================================
   // Core side: observation ports
   // ==========================================================================
@@ -422,7 +451,13 @@ module mtu_top_tb;
       offered_cycles++;
     for (int slice = 0; slice < SLICES; slice++) begin
       state = slice_random[slice];
-      if (traffic_on && random_below(state, 100) < density[slice]) begin
+      if (directed_wait[slice] > 0)
+        directed_wait[slice]--;
+      if (directed[slice].size() > 0 && directed_wait[slice] == 0) begin
+        next_instruction     = directed[slice].pop_front();
+        directed_wait[slice] = DIRECTED_GAP;
+      end
+      else if (traffic_on && random_below(state, 100) < density[slice]) begin
         slice_random[slice] = state;
         next_instruction = make_instruction(slice);
         if (random_below(slice_random[slice], 100) < empty_mask_percent)
@@ -852,6 +887,25 @@ module mtu_top_tb;
     $display("FIGURE classified_lanes_per_cycle %0.3f", lanes / SLICES);
   endtask
 
+  // Each lane 1 to 31 in turn holds the one wide offset, on every slice.
+  // The records are short and 12 cycles apart, so all are admitted.
+  task automatic wide_lane_sweep();
+    int unsigned delivered_before [SLICES];
+    for (int slice = 0; slice < SLICES; slice++) begin
+      delivered_before[slice] = matcher[slice].delivered;
+      for (int lane = 1; lane < 32; lane++)
+        directed[slice].push_back(wide_lane_instruction(lane));
+    end
+    while (directed[0].size() > 0 || directed[1].size() > 0 || directed[2].size() > 0 ||
+           directed[3].size() > 0)
+      @(posedge core_clk);
+    drain(3000);
+    for (int slice = 0; slice < SLICES; slice++)
+      if (matcher[slice].delivered - delivered_before[slice] != 31)
+        fail($sformatf("slice %0d delivered %0d of 31 records with one wide lane", slice,
+                       matcher[slice].delivered - delivered_before[slice]));
+  endtask
+
   task automatic test_full_chunks();
     int distinct;
     start_up();
@@ -870,6 +924,7 @@ module mtu_top_tb;
     drain(8000);
     ring_write(HUB, REG_ROOT_FLUSH, 32'd16);
     drain(2000);
+    wide_lane_sweep();
     check_drained();
     check_accounting(1'b1);
     distinct = decoder.distinct_first_tags();
@@ -1414,6 +1469,7 @@ module mtu_top_tb;
       delivered_epoch[slice] = 0;
       presented[slice]       = '0;
       broken_rank[slice]     = 0;
+      directed_wait[slice]   = 0;
       for (int index = 0; index < 4; index++)
         recent_warp[slice][index] = index;
       for (int warp = 0; warp < 512; warp++)
