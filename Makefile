@@ -89,10 +89,8 @@ early: $(foreach level,$(LEVELS),$(EARLY_INPUT_$(level)))
 # and slack checks, so that an illegal macro, an unconnected supply, an
 # unrouted net, a router violation or negative slack fails CI unless
 # signoff/pending lists it.
-# The top is routed in CI but its final report does not finish yet, so it
-# is held to these checks once it does.
 LAYOUT_CHECKS        ?= macros,grid,routing,slack
-LAYOUT_SIGNOFF_LEVELS ?= mtu_slice
+LAYOUT_SIGNOFF_LEVELS ?= mtu_slice mtu_top
 
 layout-signoff: $(addprefix final-,$(LAYOUT_SIGNOFF_LEVELS))
 	status=0; \
