@@ -100,3 +100,31 @@ that the top's units leave reset together one cycle later than before
 cycle at the ports. With both changes the top's worst slack after placement
 was +55.9 ps (run place-top-3). The top testbench passed unchanged, and its
 reset runs cover the later release.
+
+4. Surviving mutants
+====================
+
+The mutant runs of the sign-off command leave the survivors below. Each was
+read against the RTL, and a test was sought for it. A stride record with one
+lane whose offset alone is too wide for the stride field was missing from
+both testbenches, and the ``full_chunks`` run of the top and the ``forms``
+run of the slice now sweep that lane over every slot. The others stay, for
+the reasons given.
+
+======  ======  ===============================================  ===================================================
+Level   Id      Mutant                                           Reason it stays
+======  ======  ===============================================  ===================================================
+top     12      bit 1 of the record buffer's head length held    every record length is 2 more than a multiple of 8,
+                at 1                                             so bit 1 is always 1 where the length is used
+top     99      the packer's ``!shifted_full`` held at 0         differs only for a piece of 0 bits, which no record
+                                                                 or raw tail has
+top     92      the restart counter's increment condition held   the restart may end up to three cycles later, which
+                at 0                                             the specification allows, since it bounds the
+                                                                 restart's length only from below (section 5.5);
+                                                                 no check written from it can see the difference
+slice   90      a table bank's read enable held at 1             the extra reads fall only in cycles whose D2 stage
+                                                                 is empty, and their data is never used
+slice   96      the ring bridge's error load condition inverted  the error depends only on held request bits that do
+                                                                 not change until the answer, so both registers hold
+                                                                 the same value when it is read
+======  ======  ===============================================  ===================================================

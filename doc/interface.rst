@@ -79,7 +79,7 @@ resource. Each row gives the outcome, or says that the order is free.
 =============================================  ========================================================================
 Case                                           Outcome
 =============================================  ========================================================================
-Instructions in consecutive cycles            The first is taken and the second is dropped at the intake, whatever
+Instructions in consecutive cycles             The first is taken and the second is dropped at the intake, whatever
                                                their warps. A third in the cycle after is taken.
 Records of one warp two cycles apart           The second codes against the first. The same holds at any distance,
                                                so every record codes against the last admitted record of its warp.

@@ -19,13 +19,13 @@ port and the hub of the configuration ring.
 
 The three clocks below are asynchronous to each other.
 
-=========  ============  ==========  =========  ==============================================
-Clock      Port          Frequency   Period     Contents
-=========  ============  ==========  =========  ==============================================
-core       ``core_clk``  1.35 GHz    740.7 ps   slices, packing tree, drain buffer write side
-trace      ``trace_clk`` 1.0 GHz     1000 ps    drain buffer read side, pacer, AXI4-Stream port
-ring       ``ring_clk``  200 MHz     5000 ps    ring transport in the hub and in every slice
-=========  ============  ==========  =========  ==============================================
+=====  =============  =========  ========  ===============================================
+Clock  Port           Frequency  Period    Contents
+=====  =============  =========  ========  ===============================================
+core   ``core_clk``   1.35 GHz   740.7 ps  slices, packing tree, drain buffer write side
+trace  ``trace_clk``  1.0 GHz    1000 ps   drain buffer read side, pacer, AXI4-Stream port
+ring   ``ring_clk``   200 MHz    5000 ps   ring transport in the hub and in every slice
+=====  =============  =========  ========  ===============================================
 
 Two modes are signed off. In ``func`` the clocks run as above. In ``shift``
 every clock port carries a 100 MHz scan clock, ``scan_en`` is 1 and the resets
@@ -240,15 +240,15 @@ The root writes 256-bit words. Each word starts with a 10-bit header, and its
 246-bit payload carries tagged chunks densely, least significant bit first. A
 tag or a chunk may continue into the next word.
 
-=====  ==============  ======================================================================
-Bits   Field           Meaning
-=====  ==============  ======================================================================
-0      restart         1 in the first word after a reset or a restart
-1      close           1 when the word was closed by flush and padded
-9:2    first tag       payload bit at which the first tag that starts in the word begins,
-                       or 246 when none starts in it (a pad tag does not count)
-255:10 payload         tagged chunks
-=====  ==============  ======================================================================
+======  ==============  ======================================================================
+Bits    Field           Meaning
+======  ==============  ======================================================================
+0       restart         1 in the first word after a reset or a restart
+1       close           1 when the word was closed by flush and padded
+9:2     first tag       payload bit at which the first tag that starts in the word begins,
+                        or 246 when none starts in it (a pad tag does not count)
+255:10  payload         tagged chunks
+======  ==============  ======================================================================
 
 The root takes a chunk through an entry register and an align register into
 its funnel. The align stage shifts the tagged chunk to its offset in whole
@@ -647,12 +647,27 @@ clock tree.
 
 The size of each level at the starting utilization is listed below.
 
-==========  ====================  =========================
+==========  ====================  =============================
 Level       Logic cells           Placed instances
-==========  ====================  =========================
-mtu_slice   61,711                78,831 (run place-2)
-mtu_top     17,130 (own logic)    not placed at L = 16 yet
-==========  ====================  =========================
+==========  ====================  =============================
+mtu_slice   61,559                78,417 (run route-2)
+mtu_top     18,528 (own logic)    40,472 and 4 slices (route-2)
+==========  ====================  =============================
+
+The outline of each level at the starting utilization of 58% is listed
+below. The top's core holds the four slices, the drain buffer's register
+files and its own logic.
+
+==========  ====================  ====================
+Level       Die (um)              Core (um)
+==========  ====================  ====================
+mtu_slice   216.756 x 109.080     214.596 x 106.920
+mtu_top     515.376 x 278.640     513.216 x 276.480
+==========  ====================  ====================
+
+The RTL is frozen at the commit that split the root's shifter and gave the
+top's units a core reset register each (4347cba). A later change of the RTL
+needs a reason from a report, a review or a failing test.
 
 13. Verification
 ================
