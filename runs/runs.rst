@@ -5,20 +5,22 @@ Pumlumon-MTU run table
 Each run that decided something has a record of its own in this folder. The
 table gives the stage reached and the main figures at the slow corner.
 
-===========  =========  ===============  ========  ========  ====  ========  =====  ====================================
-Run          Level      Stage reached    WNS (ps)  TNS (ps)  Hold  Overflow  DRC    Area
-===========  =========  ===============  ========  ========  ====  ========  =====  ====================================
-synth-1      mtu_slice  synthesis        -20       not read  n/a   n/a       n/a    10,753 um2 cells, 66,046 logic
-synth-1      mtu_top    synthesis        -89       not read  n/a   n/a       n/a    2,807 um2 cells, 17,130 logic
-place-1      mtu_slice  placement        -14.3     -19.4     n/a   n/a       n/a    core 222.48 x 111.24 um
-place-1      mtu_top    placement        -741.1    -26,809   n/a   n/a       n/a    die 530.9 x 287.3 um
-place-2      mtu_slice  placement, L=32  n/a       n/a       n/a   n/a       n/a    84,963 instances
-place-2      mtu_slice  placement, L=16  n/a       n/a       n/a   n/a       n/a    78,831 instances
-synth-2      mtu_slice  synthesis, L=16  -46.9     not read  n/a   n/a       n/a    9,906 um2 cells, 61,711 logic
-signoff-1    mtu_slice  whole sign-off   +0.8      0         +4.9  0         0      83,273 cells, 66.4% utilization
-route-top-1  mtu_top    detailed route   -92.6     -1,242    -0.1  0         1,484  die 530.9 x 287.3 um
-place-top-2  mtu_top    placement        -57.3     -228      n/a   n/a       n/a    71.6% utilization, scan pins gated
-place-top-3  mtu_top    placement        +55.9     0         n/a   n/a       n/a    reset register a unit, shifter split
-route-2      mtu_slice  detailed route   -0.3      -0.3      +2.4  0         0      0.40% drop, 23 hold buffers off
-route-2      mtu_top    detailed route   +23.4     0         +6.9  0         0      die 515.4 x 278.6 um
-===========  =========  ===============  ========  ========  ====  ========  =====  ====================================
+===========  =========  ===============  ========  ========  =====  ========  =====  ====================================
+Run          Level      Stage reached    WNS (ps)  TNS (ps)  Hold   Overflow  DRC    Area
+===========  =========  ===============  ========  ========  =====  ========  =====  ====================================
+synth-1      mtu_slice  synthesis        -20       not read  n/a    n/a       n/a    10,753 um2 cells, 66,046 logic
+synth-1      mtu_top    synthesis        -89       not read  n/a    n/a       n/a    2,807 um2 cells, 17,130 logic
+place-1      mtu_slice  placement        -14.3     -19.4     n/a    n/a       n/a    core 222.48 x 111.24 um
+place-1      mtu_top    placement        -741.1    -26,809   n/a    n/a       n/a    die 530.9 x 287.3 um
+place-2      mtu_slice  placement, L=32  n/a       n/a       n/a    n/a       n/a    84,963 instances
+place-2      mtu_slice  placement, L=16  n/a       n/a       n/a    n/a       n/a    78,831 instances
+synth-2      mtu_slice  synthesis, L=16  -46.9     not read  n/a    n/a       n/a    9,906 um2 cells, 61,711 logic
+signoff-1    mtu_slice  whole sign-off   +0.8      0         +4.9   0         0      83,273 cells, 66.4% utilization
+route-top-1  mtu_top    detailed route   -92.6     -1,242    -0.1   0         1,484  die 530.9 x 287.3 um
+place-top-2  mtu_top    placement        -57.3     -228      n/a    n/a       n/a    71.6% utilization, scan pins gated
+place-top-3  mtu_top    placement        +55.9     0         n/a    n/a       n/a    reset register a unit, shifter split
+route-2      mtu_slice  detailed route   -0.3      -0.3      +2.4   0         0      0.40% drop, 23 hold buffers off
+route-2      mtu_top    detailed route   +23.4     0         +6.9   0         0      die 515.4 x 278.6 um
+signoff-2    mtu_slice  whole sign-off   -0.9      -0.9      +4.5   0         0      82,848 cells, 0.43% drop
+signoff-2    mtu_top    whole sign-off   +14.0     0         +11.4  0         open   18.8% drop, DRC not finished
+===========  =========  ===============  ========  ========  =====  ========  =====  ====================================
