@@ -14,8 +14,9 @@ register-file macros. The specification is `doc/specification.rst`.
 passed every check but its setup slack at one observation input (-0.9 ps at
 SS) and the slew of one data net at SS. The top routes clean and meets setup
 and hold at every corner; its static drop (18.8%) and the flat timing of the
-slices' observation inputs are open. The RTL is frozen at commit 4347cba.
-The open items are listed in `signoff/pending`.
+slices' observation inputs are open, and its whole run had not finished its
+DRC, clock and mutant checks when this commit was made. The RTL is frozen at
+commit 4347cba. The open items are listed in `signoff/pending`.
 
 ## Targets and results
 
@@ -45,8 +46,8 @@ typical-only timing and power views are estimates.
 | Clock trunk on M5-M6 (slice), M6-M7 (top) | at least 95% | 98.8% core, 96.1% ring | 96.6% core, 99.8% trace, 99.1% ring | route-2 |
 | Static IR drop, slice / top share | 0.5% / 1.5% | 0.43% | 18.8% (open) | signoff-2 |
 | Top plain channels | at most 10 um | n/a | 8.3 to 9.7 um | CI channels |
-| DRC, LVS, routing | clean | clean | routing and LVS clean; DRC see signoff-2 | signoff-2 |
-| Power on the workload | none | 147.5 mW at TT (estimate) | see signoff-2 | signoff-2 |
+| DRC, LVS, routing | clean | clean | routing and LVS clean; DRC not finished | signoff-2 |
+| Power on the workload | none | 147.5 mW at TT (estimate) | 68.0 mW at TT for its own cells and register files, plus 147.5 mW a slice (estimate) | signoff-2 |
 | Coverage, lines and branches | 90% | 99.6%, 99.5% | passed (90% bars) | signoff-2 |
 
 ## Use
