@@ -50,7 +50,7 @@ clock slew at TT alone. That is open as the project's own item.
 
 The top's whole run was started after the slice's, on the routed top of
 run route-2 with the slice's views and GDS. The lines below were read while
-its DRC, clock and mutant checks were still running, and those are given at
+its DRC and clock checks were still running, and those are given at
 the end of this section where the run finished in time.
 
 =================================  ==========================================
@@ -62,6 +62,8 @@ setup slack, shift, SS             +159.6 ps
 electrical                         13 of 13 items passed
 routing, LVS                       clean
 equivalence, crossings             passed; crossings after the fix below
+mutants                            passed (2 of 2 items), survivors 12,
+                                   92 and 99 as in the review record
 static drop, VDD / VSS             18.8% / 18.3% (limit 1.5%)
 =================================  ==========================================
 
@@ -89,9 +91,9 @@ middle of each slice, or a denser mesh over the slices, are the next
 attempt. The miss is open in ``signoff/pending``.
 
 When this record was written, the top's DRC (on a fifth of the die's 10 um
-windows, with the slices' GDS merged), clocks, exceptions, constraints,
-mutants, levels and record checks had not finished, so the top has no
-verdict here. The levels check needs the slice's run to say PASS or OPEN,
+windows, with the slices' GDS merged, at about two windows a minute),
+clocks, exceptions, constraints, levels and record checks had not finished,
+so the top has no verdict here. The levels check needs the slice's run to say PASS or OPEN,
 and that run said FAIL.
 
 3. Flat timing

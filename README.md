@@ -15,7 +15,7 @@ passed every check but its setup slack at one observation input (-0.9 ps at
 SS) and the slew of one data net at SS. The top routes clean and meets setup
 and hold at every corner; its static drop (18.8%) and the flat timing of the
 slices' observation inputs are open, and its whole run had not finished its
-DRC, clock and mutant checks when this commit was made. The RTL is frozen at
+DRC and clock checks when this commit was made. The RTL is frozen at
 commit 4347cba. The open items are listed in `signoff/pending`.
 
 ## Targets and results
