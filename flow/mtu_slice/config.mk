@@ -67,6 +67,12 @@ export CLOCK_TRUNK_LEVELS    = 6
 export CLOCK_TRUNK_BUFFER    = BUFx12f_ASAP7_75t_L
 export CLOCK_LEAF_BUFFER     = BUFx12f_ASAP7_75t_L
 export CLOCK_LEAF_FANOUT     = 32
+# With gate copies of 32 registers, and taps that drove all their leaf
+# buffers and gate copies themselves, 298 register clock pins were over 70 ps
+# at SS, up to 83.1 ps (run signoff-2). Each gate copy now drives at most 16
+# registers, and a tap with more than 12 loads drives them through buffers.
+export CLOCK_GATE_FANOUT     = 16
+export CLOCK_TAP_LOAD_LIMIT  = 12
 export CLOCK_GATE_CELL       = ICGx4_ASAP7_75t_L
 export CLOCK_MACRO_MASTERS   = fakeregfile*
 export CLOCK_MACRO_BUFFER    = BUFx12f_ASAP7_75t_L
@@ -94,10 +100,16 @@ export SKIP_CTS_REPAIR_TIMING       = 1
 export SKIP_INCREMENTAL_REPAIR      = 1
 export POST_GLOBAL_ROUTE_TCL        = $(LAYOUT_SCRIPTS)/route_repair.tcl
 # Hold buffers that leave a path short of setup after routing are taken
-# off where the hold slack at both corners allows.
+# off where the hold slack at both corners allows; what then misses setup or
+# a data slew limit at the slow corner is sized, and ends short of hold there
+# get a buffer (ROUTE_ECO_HOLD_SETUP_PS of setup slack pays for it).
 export POST_DETAIL_ROUTE_TCL        = $(LAYOUT_SCRIPTS)/route_eco.tcl
 export ROUTE_ECO_SETUP_PS           = 10
 export ROUTE_ECO_HOLD_PS            = 8
+export ROUTE_ECO_SIZE_PS            = 5
+export ROUTE_ECO_SLEW_MARGIN        = 10
+export ROUTE_ECO_HOLD_CELL          = BUFx2_ASAP7_75t_R
+export ROUTE_ECO_HOLD_SETUP_PS      = 40
 export KEEP_PORT_BUFFERS            = 0
 # Setup is repaired to 10 ps, since the sign-off extraction left the ports'
 # input paths up to 5 ps worse than the flow's own.

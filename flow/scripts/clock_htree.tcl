@@ -53,10 +53,12 @@ for { set level 0 } { $level <= $levels } { incr level } {
 # Trunk, leaf drivers and clock gates
 # ============================================================================
 # Each tap drives leaf buffers, each over a group of at most
-# CLOCK_LEAF_FANOUT registers. A clock gate is copied for each such group of
-# its registers, and the copies are leaf drivers on the taps' nets beside the
-# buffers, so that gated and free registers see the same depth. The trunk
-# thus ends at the taps, and every net below them reaches registers.
+# CLOCK_LEAF_FANOUT registers. A clock gate is copied for each group of at
+# most CLOCK_GATE_FANOUT of its registers, and the copies are leaf drivers on
+# the taps' nets beside the buffers, so that gated and free registers see the
+# same depth. A tap with more than CLOCK_TAP_LOAD_LIMIT such loads drives
+# them through buffers, each over a group of that many. The trunk thus ends
+# at the taps, and every net below them reaches registers.
 set trunk [build_trunk $clock $nodes $::env(CLOCK_TRUNK_BUFFER)]
 set gates [hang_sinks $trunk $sinks $taps {}]
 set loads [tap_loads $trunk $taps]
@@ -66,7 +68,8 @@ foreach tap $taps {
   incr leaves [build_leaves [dict get $trunk $tap net] $::env(CLOCK_LEAF_FANOUT) \
     $::env(CLOCK_LEAF_BUFFER) "${clock}_leaf_$tap"]
 }
-set gate_leaves [gate_leaves $trunk $gates $taps $::env(CLOCK_LEAF_FANOUT) $::env(CLOCK_GATE_CELL)]
+set gate_leaves [gate_leaves $trunk $gates $taps $::env(CLOCK_GATE_FANOUT) $::env(CLOCK_GATE_CELL)]
+set gate_buffers [buffer_tap_loads $trunk $taps $::env(CLOCK_TAP_LOAD_LIMIT) $::env(CLOCK_LEAF_BUFFER)]
 
 detailed_placement
 hold_trunk $trunk {}
@@ -104,5 +107,6 @@ puts [format "  %-28s %8d to %d" "registers a tap" \
 puts [format "  %-28s %8d" "leaf buffers" $leaves]
 puts [format "  %-28s %8d" "clock gates" [llength $gates]]
 puts [format "  %-28s %8d" "gate leaves, copies included" $gate_leaves]
+puts [format "  %-28s %8d" "tap load buffers" $gate_buffers]
 puts [format "  %-28s %8d" "macro clock pins detached" [llength $::macro_clock_pins]]
 puts [format "  %-28s %8d" "nets for the tree builder" [llength $tree_nets]]

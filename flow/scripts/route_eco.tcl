@@ -140,3 +140,121 @@ if { [llength $removed] > 0 } {
   detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_drc.rpt \
     -output_maze $::env(RESULTS_DIR)/maze_eco.log -verbose 1
 }
+
+# ============================================================================
+# Sizing of the last setup and slew misses, and hold at the slow corner
+# ============================================================================
+# The layout is extracted again. Data nets over their slew limit at the slow
+# corner are repaired, and what is still short of ROUTE_ECO_SIZE_PS of setup
+# there is sized up: setup repair adds no buffer and clones no gate, so that
+# the routed nets keep their pins. Ends short of ROUTE_ECO_HOLD_PS of hold at
+# the slow corner then get a buffer. The new cells, the resized ones and
+# those that the legalizer moves have their nets routed again; all other
+# cells stay locked where they stand.
+set size_aim $::env(ROUTE_ECO_SIZE_PS)
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef $::env(OBJECTS_DIR)/route_eco_size.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(OBJECTS_DIR)/route_eco_size.spef
+}
+
+proc worst_slack { role delay } {
+  read_constraints $role
+  set path [lindex [find_timing_paths -path_delay $delay -corner $role -sort_by_slack] 0]
+  return [expr { $path == "" ? "none" : [format %.1f [get_property $path slack]] }]
+}
+
+proc cell_places { block } {
+  set places [dict create]
+  foreach inst [$block getInsts] {
+    dict set places [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation]]
+  }
+  return $places
+}
+
+set hold_before  [worst_slack fast min]
+set slow_hold_before [worst_slack slow min]
+set setup_before [worst_slack slow max]
+read_constraints slow
+set before [cell_places $block]
+
+global_route -start_incremental
+repair_design -slew_margin $::env(ROUTE_ECO_SLEW_MARGIN)
+repair_timing -setup -setup_margin $size_aim -sequence "sizeup,swap" \
+  -skip_buffering -skip_gate_cloning -skip_buffer_removal -skip_last_gasp
+
+# Ends short of hold at the slow corner, under its derates, get a buffer at
+# the register's data pin where their setup slack there pays for it twice.
+read_constraints slow
+set hold_cell $::env(ROUTE_ECO_HOLD_CELL)
+set padded 0
+foreach path [find_timing_paths -path_delay min -corner slow -group_path_count 100 \
+                -endpoint_path_count 1 -slack_max $hold_aim] {
+  set pin   [get_property $path endpoint]
+  set hold  [get_property $path slack]
+  set setup [get_property [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0] slack]
+  if { $setup < $::env(ROUTE_ECO_HOLD_SETUP_PS) } {
+    puts [format "Route ECO: %-48s hold %6.1f at the slow corner, setup %6.1f: no room" \
+      [get_full_name $pin] $hold $setup]
+    continue
+  }
+  insert_buffer -buffer_cell $hold_cell -load_pins $pin \
+    -buffer_name eco_hold -net_name eco_hold_net
+  incr padded
+  puts [format "Route ECO: %-48s hold %6.1f at the slow corner, setup %6.1f: padded" \
+    [get_full_name $pin] $hold $setup]
+}
+puts "Route ECO: $padded ends padded for hold at the slow corner"
+
+# Only new and resized cells may move while they are legalized.
+set resized {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if { ![dict exists $before $name] || [lindex [dict get $before $name] 0] != [[$inst getMaster] getName] } {
+    lappend resized $name
+  }
+}
+set status [dict create]
+foreach inst [$block getInsts] {
+  if { [$inst getName] ni $resized && [$inst isPlaced] && ![$inst isFixed] } {
+    dict set status [$inst getName] [$inst getPlacementStatus]
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+dict for {name was} $status {
+  [$block findInst $name] setPlacementStatus $was
+}
+
+set changed {}
+set nets {}
+dict for {name place} [cell_places $block] {
+  if { ![dict exists $before $name] || [dict get $before $name] != $place } {
+    lappend changed $name
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if { $net != "NULL" && ![$net isSpecial] } {
+        lappend nets [$net getName]
+      }
+    }
+  }
+}
+puts "Route ECO: [llength $changed] cells sized or moved: [lsort $changed]"
+foreach name [lsort -unique $nets] {
+  set net [$block findNet $name]
+  if { $net != "NULL" && [$net getWire] != "NULL" } {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+global_route -end_incremental
+if { [llength $changed] > 0 } {
+  detailed_route -output_drc $::env(REPORTS_DIR)/5_route_eco_size_drc.rpt -verbose 1
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $::env(OBJECTS_DIR)/route_eco_size.spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(OBJECTS_DIR)/route_eco_size.spef
+  }
+}
+puts "Route ECO: worst setup at the slow corner $setup_before -> [worst_slack slow max] ps,\
+  worst hold at the fast corner $hold_before -> [worst_slack fast min] ps,\
+  at the slow corner $slow_hold_before -> [worst_slack slow min] ps"
