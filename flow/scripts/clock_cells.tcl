@@ -501,28 +501,30 @@ proc gate_leaves { trunk gates taps fanout gate_cell } {
 # entry registers, and their clock pins saw 238 ps of slew at the slow
 # corner. Where a tap drives more leaf buffers and gates than limit, a buffer
 # at the middle of each group of them takes them over, so that every load of
-# the tap sits one buffer deeper. The balance after the tree then allows for
-# the buffer's delay.
+# the tap sits one buffer deeper. Where those buffers are still more than
+# limit, as on a spine tap of the top with over 180 loads, they are grouped
+# again, a level at a time. The balance after the tree then allows for the
+# buffers' delay.
 proc buffer_tap_loads { trunk taps limit cell } {
   set buffers 0
   foreach tap $taps {
     set net   [dict get $trunk $tap net]
-    set loads [located_sinks $net]
-    if { [llength $loads] <= $limit } {
-      continue
-    }
-    set prefix "[$net getName]_loads"
-    set index 0
-    foreach group [sink_groups $loads $limit] {
-      set output [clock_net "${prefix}_${index}_net"]
-      foreach entry $group {
-        set iterm [lindex $entry 0]
-        $iterm disconnect
-        $iterm connect $output
+    set level 0
+    while { [llength [set loads [located_sinks $net]]] > $limit } {
+      set prefix [expr { $level == 0 ? "[$net getName]_loads" : "[$net getName]_loads_level$level" }]
+      set index 0
+      foreach group [sink_groups $loads $limit] {
+        set output [clock_net "${prefix}_${index}_net"]
+        foreach entry $group {
+          set iterm [lindex $entry 0]
+          $iterm disconnect
+          $iterm connect $output
+        }
+        trunk_buffer "${prefix}_$index" $cell {*}[group_middle $group] $net $output
+        incr index
+        incr buffers
       }
-      trunk_buffer "${prefix}_$index" $cell {*}[group_middle $group] $net $output
-      incr index
-      incr buffers
+      incr level
     }
   }
   return $buffers
