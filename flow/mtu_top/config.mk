@@ -125,6 +125,19 @@ export HOLD_SLACK_MARGIN            = 15
 export CLOCK_SETUP_HOLD_MARGIN      = -15
 export CLOCK_HOLD_SETUP_MARGIN      = 0
 export CLOCK_LATE_HOLD_SETUP_MARGIN = 0
+# The hold buffers on those inputs then cost them their setup at the slow
+# corner (-2.8 ps at sign-off on the rebuilt top). After routing, each end
+# short of ROUTE_ECO_SETUP_PS loses hold buffers, or takes faster ones of
+# the same layout, as far as its hold at both corners keeps
+# ROUTE_ECO_HOLD_PS; what is still short of ROUTE_ECO_SIZE_PS is sized.
+export POST_DETAIL_ROUTE_TCL        = $(LAYOUT_SCRIPTS)/route_eco.tcl
+export ROUTE_ECO_SETUP_PS           = 20
+export ROUTE_ECO_HOLD_PS            = 8
+export ROUTE_ECO_SIZE_PS            = 15
+export ROUTE_ECO_SLEW_MARGIN        = 10
+export ROUTE_ECO_HOLD_CELL          = BUFx2_ASAP7_75t_R
+export ROUTE_ECO_HOLD_SETUP_PS      = 40
+export ROUTE_ECO_FASTER_HOLD        = 1
 
 # ============================================================================
 # Routing layers

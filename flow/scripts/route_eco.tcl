@@ -31,13 +31,15 @@ read_constraints slow
 set endpoints {}
 foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
                 -endpoint_path_count 1 -slack_max $setup_aim] {
-  lappend endpoints [get_full_name [get_property $path endpoint]]
+  set pin [get_property $path endpoint]
+  lappend endpoints [get_full_name $pin]
+  set ::route_eco_pins([get_full_name $pin]) $pin
 }
 puts "Route ECO: [llength $endpoints] endpoints under $setup_aim ps of setup slack"
 
 # Hold buffers on each endpoint's latest path, nearest the endpoint first
 proc hold_buffers { endpoint } {
-  set path [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max -corner slow] 0]
+  set path [lindex [find_timing_paths -to $::route_eco_pins($endpoint) -path_delay max -corner slow] 0]
   set buffers {}
   foreach point [get_property $path points] {
     if { [regexp {^(hold[0-9]+)/Y$} [get_full_name [get_property $point pin]] -> inst] } {
@@ -50,7 +52,7 @@ proc hold_buffers { endpoint } {
 # Delay of each buffer on the earliest path at one corner, and the path's
 # hold slack
 proc hold_view { endpoint corner } {
-  set path [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay min -corner $corner] 0]
+  set path [lindex [find_timing_paths -to $::route_eco_pins($endpoint) -path_delay min -corner $corner] 0]
   set view [dict create slack [get_property $path slack]]
   set last ""
   foreach point [get_property $path points] {
@@ -85,7 +87,7 @@ foreach role {fast slow} {
 read_constraints slow
 set removed {}
 dict for {endpoint buffers} $candidates {
-  set setup [get_property [lindex [find_timing_paths -to [get_pins $endpoint] -path_delay max -corner slow] 0] slack]
+  set setup [get_property [lindex [find_timing_paths -to $::route_eco_pins($endpoint) -path_delay max -corner slow] 0] slack]
   set slack(fast) [dict get $views $endpoint fast slack]
   set slack(slow) [dict get $views $endpoint slow slack]
   foreach buffer $buffers {
@@ -161,7 +163,10 @@ foreach corner $::env(CORNERS) {
 proc worst_slack { role delay } {
   read_constraints $role
   set path [lindex [find_timing_paths -path_delay $delay -corner $role -sort_by_slack] 0]
-  return [expr { $path == "" ? "none" : [format %.1f [get_property $path slack]] }]
+  if { $path == "" } {
+    return "none"
+  }
+  return "[format %.1f [get_property $path slack]] ([get_full_name [get_property $path endpoint]])"
 }
 
 proc cell_places { block } {
@@ -176,6 +181,72 @@ set hold_before  [worst_slack fast min]
 set slow_hold_before [worst_slack slow min]
 set setup_before [worst_slack slow max]
 read_constraints slow
+
+# Where ROUTE_ECO_FASTER_HOLD is set, each hold buffer on the latest path of
+# an end still short of ROUTE_ECO_SETUP_PS at the slow corner takes the next
+# faster threshold voltage of the same cell, whose layout is the same, as
+# long as that end keeps ROUTE_ECO_HOLD_PS of hold at both corners, each
+# under its own derates.
+proc faster_masters { name } {
+  set faster {}
+  foreach {from to} {_R _L _L _SL} {
+    if { [regsub "${from}\$" $name $to name] } {
+      lappend faster $name
+    }
+  }
+  return $faster
+}
+
+proc end_slack { pin delay corner } {
+  return [get_property [lindex [find_timing_paths -to $pin -path_delay $delay -corner $corner] 0] slack]
+}
+
+set swapped 0
+if { [info exists ::env(ROUTE_ECO_FASTER_HOLD)] && $::env(ROUTE_ECO_FASTER_HOLD) } {
+  set db [ord::get_db]
+  set short_pins {}
+  foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 200 \
+                  -endpoint_path_count 1 -slack_max $setup_aim] {
+    lappend short_pins [get_property $path endpoint]
+  }
+  foreach pin $short_pins {
+    set path [lindex [find_timing_paths -to $pin -path_delay max -corner slow] 0]
+    set buffers {}
+    foreach point [get_property $path points] {
+      if { [regexp {^(hold[0-9]+)/Y$} [get_full_name [get_property $point pin]] -> inst] } {
+        set buffers [linsert $buffers 0 $inst]
+      }
+    }
+    foreach name $buffers {
+      if { [end_slack $pin max slow] >= $setup_aim } {
+        break
+      }
+      set inst [$block findInst $name]
+      foreach master_name [faster_masters [[$inst getMaster] getName]] {
+        set was [$inst getMaster]
+        set master [$db findMaster $master_name]
+        if { $master == "NULL" } {
+          continue
+        }
+        $inst swapMaster $master
+        read_constraints fast
+        set hold_fast [end_slack $pin min fast]
+        read_constraints slow
+        if { $hold_fast < $hold_aim || [end_slack $pin min slow] < $hold_aim } {
+          $inst swapMaster $was
+          break
+        }
+        incr swapped
+      }
+    }
+    read_constraints fast
+    set hold_fast [end_slack $pin min fast]
+    read_constraints slow
+    puts [format "Route ECO: %-48s setup %6.1f, hold %6.1f fast %6.1f slow after faster hold buffers" \
+      [get_full_name $pin] [end_slack $pin max slow] $hold_fast [end_slack $pin min slow]]
+  }
+}
+puts "Route ECO: $swapped hold buffers made faster"
 set before [cell_places $block]
 
 global_route -start_incremental
