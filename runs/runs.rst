@@ -3,7 +3,9 @@ Pumlumon-MTU run table
 ===============================================
 
 Each run that decided something has a record of its own in this folder. The
-table gives the stage reached and the main figures at the slow corner.
+table gives the stage reached and the main figures at the slow corner; hold
+is the worst at any corner. An overflow marked adj. counts tracks over the
+global router's adjusted capacity, where every edge still had free tracks.
 
 ===========  =========  ===============  ========  ========  =====  ========  =====  ====================================
 Run          Level      Stage reached    WNS (ps)  TNS (ps)  Hold   Overflow  DRC    Area
@@ -23,4 +25,8 @@ route-2      mtu_slice  detailed route   -0.3      -0.3      +2.4   0         0 
 route-2      mtu_top    detailed route   +23.4     0         +6.9   0         0      die 515.4 x 278.6 um
 signoff-2    mtu_slice  whole sign-off   -0.9      -0.9      +4.5   0         0      82,848 cells, 0.43% drop
 signoff-2    mtu_top    whole sign-off   +14.0     0         +11.4  0         open   18.8% drop, DRC not finished
+ir-top-2     mtu_top    drop only        n/a       n/a       n/a    n/a       n/a    18.7% drop with M5 at 2.7 um
+route-3      mtu_slice  detailed route   +9.4      0         +5.3   750 adj.  0      gate copies of 16, tap buffers
+route-3      mtu_top    detailed route   +18.2     0         +7.9   0         0      12 hold buffers made faster
+signoff-3    mtu_slice  whole sign-off   +5.0      0         +2.7   0         0      SIGNOFF PASS, 82,326 cells
 ===========  =========  ===============  ========  ========  =====  ========  =====  ====================================

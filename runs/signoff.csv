@@ -1,15 +1,15 @@
 name,figure,value
 mtu_slice,bench_classified_lanes_per_cycle,16
-mtu_slice,cell_area_um2,13098.5
+mtu_slice,cell_area_um2,13113.4
 mtu_slice,core_area_um2,22944.6
 mtu_slice,die_area_um2,23643.7
 mtu_slice,excepted_endpoints,348
 mtu_slice,exceptions,7
-mtu_slice,hold_slack_ns,0.004453
+mtu_slice,hold_slack_ns,0.002747
 mtu_slice,max_delays_ns,0.74
 mtu_slice,period_ns,0.7407
-mtu_slice,power_mw,147.506
-mtu_slice,setup_slack_ns,-0.000889
+mtu_slice,power_mw,149.012
+mtu_slice,setup_slack_ns,0.005039
 mtu_slice,synth_cells,62375
-mtu_slice,timed_endpoints,74654
-mtu_slice,wire_length_um,628294
+mtu_slice,timed_endpoints,75268
+mtu_slice,wire_length_um,630459

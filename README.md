@@ -10,45 +10,47 @@ register-file macros. The specification is `doc/specification.rst`.
 
 ![Routed slice](doc/images/mtu_slice.png)
 
-**Status: not signed off.** The slice's whole sign-off run (signoff-2)
-passed every check but its setup slack at one observation input (-0.9 ps at
-SS) and the slew of one data net at SS. The top routes clean and meets setup
-and hold at every corner; its static drop (18.8%) and the flat timing of the
-slices' observation inputs are open, and its whole run had not finished its
-DRC and clock checks when this commit was made. The RTL is frozen at
-commit 4347cba. The open items are listed in `signoff/pending`.
+**Status: the slice is signed off; the top is not.** The slice's whole
+sign-off run (signoff-3) ended SIGNOFF PASS. The top's whole run on it
+passed its timing in both modes at every corner, routing, LVS, crossings,
+equivalence and the mutants. Open at the top: three DRC rules in its power
+grid (the M7 pads and V6 cuts of the via stacks down to M6, and the bumps'
+M9 patches), its static drop (19.0% against 1.5%), and the flat timing of
+the slices' observation inputs. The whole runs are recorded in
+`runs/signoff_3.rst`. The RTL is frozen at commit 4347cba. The open items
+are listed in `signoff/pending`.
 
 ## Targets and results
 
 The table gives each target of the requirements against the figure
 measured, and the run that gave it. Runs are recorded in `runs/`, and the
-whole sign-off runs of both levels (run signoff-2) are recorded in
-`runs/signoff_2.rst`, with excerpts of their reports. The figures come from
-the flow of commit bbeac89. Figures that rest on the register files'
-typical-only timing and power views are estimates.
+whole sign-off runs of both levels (run signoff-3) are recorded in
+`runs/signoff_3.rst`, with excerpts of their reports. The layouts come from
+the flow of commit a339532 (run route-3). Figures that rest on the register
+files' typical-only timing and power views are estimates.
 
 | Target | Limit | mtu_slice | mtu_top | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 740.7 ps | -0.9 ps slack at one observation input (open) | +14.0 ps slack (estimate) | signoff-2 |
-| Hold at every corner | 10 ps uncertainty | +4.5 ps slack (FF) | +11.4 ps slack (FF) | signoff-2 |
-| Shift mode, 100 MHz | 10 ns | +197.4 ps setup, +4.5 ps hold | +159.6 ps setup, +11.4 ps hold | signoff-2 |
-| Ring clock | 5000 ps | met | met | signoff-2 |
-| Trace clock | 1000 ps | n/a | met | signoff-2 |
-| Flat timing across the levels | no negative slack | n/a | -16.2 ps setup, -12.8 ps hold at SS, at the observation inputs (open) | flat-timing on signoff-2 |
+| Core clock, setup at SS, 0.63 V, 100 C | 740.7 ps | +5.0 ps slack (estimate) | +10.7 ps slack (estimate) | signoff-3 |
+| Hold at every corner | 10 ps uncertainty | +2.7 ps slack (FF) | +10.4 ps slack (FF) | signoff-3 |
+| Shift mode, 100 MHz | 10 ns | +197.4 ps setup, +2.7 ps hold | +132.4 ps setup, +10.4 ps hold | signoff-3 |
+| Ring clock | 5000 ps | met | met | signoff-3 |
+| Trace clock | 1000 ps | n/a | met | signoff-3 |
+| Flat timing across the levels | no negative slack | n/a | -20.3 ps setup, -9.0 ps hold at SS, at the observation inputs (open) | flat-timing on signoff-3 |
 | Placed timing within about 5% of the period | -37 ps at SS | -0.6 ps | +55.9 ps | route-2, place-top-3 |
-| Lanes classified per cycle | 16 to 32 | 16 | 16 | signoff-2 |
-| Slice instances | about 68,000 | 82,848 placed cells | n/a | signoff-2 |
+| Lanes classified per cycle | 16 to 32 | 16 | 16 | signoff-3 |
+| Slice instances | about 68,000 | 82,326 placed cells | n/a | signoff-3 |
 | Starting utilization | 58% | 58.3% | n/a (outline set by the slices) | CI utilization |
-| SLVT share | at most 32% | 3.2% | 4.8% | CI vt-share |
-| Clock transition | 70 ps | 55.8 ps at TT; 83.1 ps at SS in the flow's report (open) | 0 clock pins over 70 ps at SS in the flow's report | signoff-2, route-2 |
-| Data transition | 160 ps | 184.6 ps at SS on one net (open) | within 160 ps at every corner | signoff-2 |
-| Port skew at the slice's registers | 5% of the period | 15.9 ps at SS | n/a | signoff-2 |
-| Clock trunk on M5-M6 (slice), M6-M7 (top) | at least 95% | 98.8% core, 96.1% ring | 96.6% core, 99.8% trace, 99.1% ring | route-2 |
-| Static IR drop, slice / top share | 0.5% / 1.5% | 0.43% | 18.8% (open) | signoff-2 |
+| SLVT share | at most 32% | 3.2% | 3.5% | CI vt-share, a339532 |
+| Clock transition | 70 ps | 30.6 ps at TT; 0 clock pins over 70 ps at SS in the flow's report | 0 clock pins over 70 ps at any corner in the flow's report | signoff-3, route-3 |
+| Data transition | 160 ps | within 160 ps at every corner | within 160 ps at every corner | signoff-3 |
+| Port skew at the slice's registers | 5% of the period | 9.3 ps at SS | n/a | signoff-3 |
+| Clock trunk on M5-M6 (slice), M6-M7 (top) | at least 95% | 98.8% core, 95.8% ring | 98.0% core, 99.1% trace, 99.2% ring | route-3 |
+| Static IR drop, slice / top share | 0.5% / 1.5% | 0.43% | 19.0% (open) | signoff-3 |
 | Top plain channels | at most 10 um | n/a | 8.3 to 9.7 um | CI channels |
-| DRC, LVS, routing | clean | clean | routing and LVS clean; DRC not finished | signoff-2 |
-| Power on the workload | none | 147.5 mW at TT (estimate) | 68.0 mW at TT for its own cells and register files, plus 147.5 mW a slice (estimate) | signoff-2 |
-| Coverage, lines and branches | 90% | 99.6%, 99.5% | passed (90% bars) | signoff-2 |
+| DRC, LVS, routing | clean | clean | routing and LVS clean; DRC fails three rules in the power grid's via stacks and bump patches (open) | signoff-3 |
+| Power on the workload | none | 149.0 mW at TT (estimate) | 695.9 mW at TT in all, 149.0 mW of it in each slice (estimate; power check run alone, see the record) | signoff-3 |
+| Coverage, lines and branches | 90% | 99.6%, 99.5% | passed (90% bars) | signoff-3 |
 
 ## Use
 
