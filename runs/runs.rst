@@ -29,4 +29,5 @@ ir-top-2     mtu_top    drop only        n/a       n/a       n/a    n/a       n/
 route-3      mtu_slice  detailed route   +9.4      0         +5.3   750 adj.  0      gate copies of 16, tap buffers
 route-3      mtu_top    detailed route   +18.2     0         +7.9   0         0      12 hold buffers made faster
 signoff-3    mtu_slice  whole sign-off   +5.0      0         +2.7   0         0      SIGNOFF PASS, 82,326 cells
+signoff-3    mtu_top    whole sign-off   +10.7     0         +10.4  0         3      19.0% drop, 3 grid rules in DRC
 ===========  =========  ===============  ========  ========  =====  ========  =====  ====================================

@@ -50,11 +50,23 @@ run had judged. The top's power and ir checks, which ran first, therefore
 counted each slice at 0 mW. The slice's judged GDS was then restored by
 setting the write time in the new file back to that of the judged one
 (20:45:13), which gave the judged file byte for byte (SHA-256 4c983cd8...,
-as the slice's report lists it), before the top's levels check ran; and the
-power and ir checks were run again alone on the same layout (output folder
+as the slice's report lists it) while the run went on; and the power and
+ir checks were run again alone on the same layout (output folder
 ``build/signoff/mtu_top.power``), where each slice counted with the 149 mW
 of its own run. The drop and power figures below are from that run;
 ``runs/signoff.csv`` holds the whole run's, with the slices at 0 mW.
+
+The verdict was SIGNOFF FAIL on drc and levels, with ir open: 26 checks
+passed (clocks 22 of 22 items, exceptions, constrained and sdc among them),
+and frozen, antenna, rebuilt, faults and record had nothing to judge. The
+run took 113 minutes, 6,780 s of it until the clock audits ended. The
+levels check failed because the run took the slice's GDS as it stood when
+the run began, the rewritten file::
+
+    levels  mtu_slice: no run of its own has judged this GDS
+
+Run alone after the restore (``--only levels``, output folder
+``build/signoff/mtu_top.levels``), the levels check passed, 1 of 1 items.
 
 =================================  ==========================================
 Figure                             Value
@@ -66,7 +78,10 @@ electrical                         13 of 13 items passed
 routing, LVS                       clean
 equivalence, crossings, mutants    passed
 static drop, VDD / VSS             19.0% / 18.4% (limit 1.5%), at slice 1
-power on the workload at TT        695.9 mW, 149.0 mW of it in each slice
+power on the workload at TT        695.9 mW, 149.0 mW of it in each slice;
+                                   99.9 mW in the top's own cells and
+                                   register files (the whole run's figure)
+clock checks                       22 of 22 items passed
 =================================  ==========================================
 
 The DRC check ran the deck on 292 of the die's 1,456 windows, as it draws

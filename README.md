@@ -12,8 +12,11 @@ register-file macros. The specification is `doc/specification.rst`.
 
 **Status: the slice is signed off; the top is not.** The slice's whole
 sign-off run (signoff-3) ended SIGNOFF PASS. The top's whole run on it
-passed its timing in both modes at every corner, routing, LVS, crossings,
-equivalence and the mutants. Open at the top: three DRC rules in its power
+ended SIGNOFF FAIL: it passed its timing in both modes at every corner, its
+clock checks, routing, LVS, crossings, equivalence and the mutants, and its
+levels check failed only because the slice's GDS had been written again,
+with a new write time, before the run began (run alone on the restored file,
+it passed). Open at the top: three DRC rules in its power
 grid (the M7 pads and V6 cuts of the via stacks down to M6, and the bumps'
 M9 patches), its static drop (19.0% against 1.5%), and the flat timing of
 the slices' observation inputs. The whole runs are recorded in
