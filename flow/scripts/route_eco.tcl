@@ -37,12 +37,15 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 2
 }
 puts "Route ECO: [llength $endpoints] endpoints under $setup_aim ps of setup slack"
 
-# Hold buffers on each endpoint's latest path, nearest the endpoint first
+# Hold buffers on each endpoint's latest path, nearest the endpoint first.
+# A buffer kept from repair (dont_touch, as on a port's net at the top) is
+# left as it is.
 proc hold_buffers { endpoint } {
   set path [lindex [find_timing_paths -to $::route_eco_pins($endpoint) -path_delay max -corner slow] 0]
   set buffers {}
   foreach point [get_property $path points] {
-    if { [regexp {^(hold[0-9]+)/Y$} [get_full_name [get_property $point pin]] -> inst] } {
+    if { [regexp {^(hold[0-9]+)/Y$} [get_full_name [get_property $point pin]] -> inst] \
+           && ![[[ord::get_db_block] findInst $inst] isDoNotTouch] } {
       set buffers [linsert $buffers 0 $inst]
     }
   }
@@ -222,6 +225,9 @@ if { [info exists ::env(ROUTE_ECO_FASTER_HOLD)] && $::env(ROUTE_ECO_FASTER_HOLD)
         break
       }
       set inst [$block findInst $name]
+      if { [$inst isDoNotTouch] } {
+        continue
+      }
       foreach master_name [faster_masters [[$inst getMaster] getName]] {
         set was [$inst getMaster]
         set master [$db findMaster $master_name]
