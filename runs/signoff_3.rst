@@ -96,7 +96,7 @@ The M7 markers are the pads, 1.58 um by 0.26 um, that each via stack from an
 M6 strap to an M9 strap has on M7; the V6 markers are the cuts of the same
 stacks, 34 nm apart; the M9 markers are the 10 um patches that stand in for
 the bumps. Run signoff-2 did not report them, since its DRC check had not
-finished when its session ended. They are open in ``signoff/pending`` with the fixes to try.
+finished when that run was stopped. They are open in ``signoff/pending`` with the fixes to try.
 
 The drop is at the middle of slice 1, where the check draws the slice's
 current (run ir-top-2 gives the cause and the two changes tried)::
