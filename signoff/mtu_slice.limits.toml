@@ -38,3 +38,7 @@ macro_mw = { fakeregfile_128x64 = 4.0, fakeregfile_64x64 = 3.0 }
 [[goal]]
 figure = "bench_classified_lanes_per_cycle"
 min = 16
+
+[[goal]]
+figure = "die_area_um2"
+max = 23700                         # outline at 58% starting utilization, frozen with the RTL: 216.756 x 109.080 um

@@ -83,3 +83,7 @@ macro_mw = { fakeregfile_128x64 = 4.0 }  # drain buffer; the slices count their 
 [[goal]]
 figure = "bench_classified_lanes_per_cycle"
 min = 16
+
+[[goal]]
+figure = "die_area_um2"
+max = 143700                        # outline frozen with the RTL: 515.376 x 278.640 um, channels at most 10 um
