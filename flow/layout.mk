@@ -188,8 +188,10 @@ $$($(1)_RESULTS)/6_final.gds: $$($(1)_RESULTS)/6_final.odb $$($(1)_SETTINGS) $$(
 $$($(1)_DIR)/$(1).final.def: $$($(1)_RESULTS)/6_final.def
 	cp $$< $$@
 
-$$($(1)_DIR)/$(1).final.gds: $$($(1)_RESULTS)/6_final.gds
-	cp $$< $$@
+# The stream writer stamps the time of writing, so the copy gets fixed stamps
+# and a rebuild from the same inputs gives the same bytes.
+$$($(1)_DIR)/$(1).final.gds: $$($(1)_RESULTS)/6_final.gds scripts/gds_fixed_time.py
+	python3 scripts/gds_fixed_time.py $$< $$@
 
 # share of each clock trunk's wire on the trunk layers, from the final DEF;
 # the report is kept when a trunk fails, and only a run that ends without
