@@ -572,6 +572,20 @@ The top times the link through the slice's own timing views.
 The slice's ring ports get 2.5 ns each way, as the top's do. The scan ports of
 both levels get 4 ns each way in the ``shift`` mode.
 
+The flat timing of the top, which reads each slice's netlist and parasitics
+under its instance, keeps these budgets but counts the observation inputs of
+each slice from that slice's own mean clock arrival, given as a number,
+because each slice's observation bus comes from its own processing cluster.
+A reference register would not serve, since the timer gives an input delay
+with a reference pin no reconvergence credit and would take the clock path
+that the reference shares with the capturing register late on one side and
+early on the other. The mean of slice k is taken over its rising-edge
+``core_clk`` registers other than macros, clock gates and dividers, each at
+its arrival midway between early and late. It is added to the input delays of
+the top's constraints, so the launch carries no derate while the capturing
+register keeps its own. The flat timing fails when a slice has no such
+register.
+
 10. Floorplan
 =============
 

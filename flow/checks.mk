@@ -292,8 +292,11 @@ flat_run = $(call check_run,mtu_slice,$(flat_work),$(FLAT_EXE),scripts/flat_timi
            FLAT_CLOCKS=$(FLAT_CLOCKS) FLAT_UNANNOTATED_SHARE=$(FLAT_UNANNOTATED_SHARE) \
            FLAT_REPORT=$(abspath $(flat_work))/$(3).rpt $(4) $(5))
 
+# The check's own constraints follow the top's and count each slice's
+# observation inputs from that slice's own mean clock arrival.
 # $(1) corner
 flat_inputs = FLAT_SDC=$(abspath flow/constraints/mtu_top.sdc) \
+              FLAT_CONSTRAINTS=$(abspath flow/constraints/mtu_top_flat.tcl) \
               FLAT_BLOCK_NETLIST=$(abspath $(FLAT_NETLIST_mtu_slice)) FLAT_TOP_NETLIST=$(abspath $(FLAT_NETLIST_mtu_top)) \
               FLAT_BLOCK_SPEF=$(if $(FLAT_SPEF_mtu_slice_$(1)),$(abspath $(FLAT_SPEF_mtu_slice_$(1)))) \
               FLAT_TOP_SPEF=$(if $(FLAT_SPEF_mtu_top_$(1)),$(abspath $(FLAT_SPEF_mtu_top_$(1))))

@@ -37,6 +37,7 @@ if { [catch {
   }
   lassign $spefs block_spef top_spef
   set given_spefs [lsearch -all -inline -not $spefs {}]
+  set own_constraints [expr { [info exists ::env(FLAT_CONSTRAINTS)] ? $::env(FLAT_CONSTRAINTS) : "" }]
 
   if { $mode ni {func shift} } {
     verdict 0 "unknown mode $mode"
@@ -61,7 +62,7 @@ if { [catch {
       lappend lefs {*}$::env(ADDITIONAL_LEFS)
     }
   }
-  foreach file [concat $lefs $libraries $netlists [list $sdc] $given_spefs] {
+  foreach file [concat $lefs $libraries $netlists [list $sdc] $own_constraints $given_spefs] {
     if { ![file readable $file] } {
       verdict 0 "no file $file"
     }
@@ -114,12 +115,190 @@ if { [catch {
   }
 
   # ==========================================================================
+  # Block clock arrivals and port budgets
+  # ==========================================================================
+  # The check's own constraints can count the ports that feed one block from
+  # that block's mean clock arrival. The registers are those that the
+  # sign-off helper at_mean_arrival takes for a whole design, here within the
+  # block only: rising-edge registers of the clock other than macros, clock
+  # gates and dividers, each taken midway between its early and late arrival.
+  set flat_means {}
+
+  proc block_mean_arrival { instance clock } {
+    global flat_means
+    set clocks [get_clocks -quiet $clock]
+    if { [llength $clocks] != 1 } {
+      error "no clock $clock for the mean clock arrival of $instance"
+    }
+    set scenes [sta::scenes]
+    if { [llength $scenes] != 1 } {
+      error "[llength $scenes] corners are loaded, expected one"
+    }
+    set scene [[lindex $scenes 0] name]
+    set rise [sta::time_sta_ui [lindex [[lindex $clocks 0] waveform] 0]]
+    set head "($clock ^) r "
+    set arrivals {}
+    foreach pin [all_registers -rise_clock $clock -edge_triggered -clock_pins] {
+      if { [string first "$instance/" [get_full_name $pin]] != 0 } {
+        continue
+      }
+      set cell [get_cells -of_objects $pin]
+      if { [get_property $cell is_macro] } {
+        continue
+      }
+      set gate 0
+      foreach output [get_pins -of_objects $cell -filter "direction == output"] {
+        if { [sta::is_clock $output] } {
+          set gate 1
+        }
+      }
+      if { $gate } {
+        continue
+      }
+      with_output_to_variable text [list report_arrival -scene $scene -digits 6 $pin]
+      set at [string first $head $text]
+      if { $at >= 0 && [scan [string range $text [expr { $at + [string length $head] }] end] \
+                          "%f:%f" early late] == 2 } {
+        lappend arrivals [expr { ($early + $late) / 2 - $rise }]
+      }
+    }
+    if { [llength $arrivals] == 0 } {
+      error "no rising-edge register of $clock in $instance for its mean clock arrival"
+    }
+    set mean [expr { [tcl::mathop::+ {*}$arrivals] / [llength $arrivals] }]
+    lappend flat_means [list $instance $mean [llength $arrivals]]
+    return $mean
+  }
+
+  # The input delays that the session holds on the ports, read back from the
+  # constraints that it writes, as {port {max min reference_pin}}. Each port
+  # must have a delay of the clock alone, the same for a rise and a fall.
+  set written_delays {}
+
+  proc record_input_delay { args } {
+    global written_delays
+    set clock     ""
+    set reference ""
+    set edges     {}
+    set sides     {}
+    set values    {}
+    for { set index 0 } { $index < [llength $args] } { incr index } {
+      set word [lindex $args $index]
+      switch -- $word {
+        -clock         { set clock [lindex $args [incr index]] }
+        -reference_pin { set reference [lindex $args [incr index]] }
+        -rise          { lappend edges rise }
+        -fall          { lappend edges fall }
+        -max           { lappend sides max }
+        -min           { lappend sides min }
+        -add_delay     {}
+        default {
+          if { [string index $word 0] == "-" && ![string is double -strict $word] } {
+            error "unread option $word of set_input_delay"
+          }
+          lappend values $word
+        }
+      }
+    }
+    if { [llength $values] != 2 } {
+      error "unread set_input_delay $args"
+    }
+    lassign $values delay ports
+    foreach port $ports {
+      foreach edge [expr { [llength $edges] ? $edges : {rise fall} }] {
+        foreach side [expr { [llength $sides] ? $sides : {max min} }] {
+          dict set written_delays $port $clock $edge $side $delay
+        }
+      }
+      dict set written_delays $port $clock reference $reference
+    }
+  }
+
+  proc input_budgets { ports clock } {
+    global report written_delays
+    set file "[file rootname $report].sdc"
+    write_sdc -no_timestamp $file
+    set channel [open $file r]
+    set constraints [read $channel]
+    close $channel
+
+    set written_delays {}
+    set reader [interp create -safe]
+    $reader eval {
+      proc unknown { args } {}
+      foreach command { get_ports get_pins get_clocks } {
+        proc $command { args } { lindex $args end }
+      }
+    }
+    $reader alias set_input_delay record_input_delay
+    set failed [catch { $reader eval $constraints } message]
+    interp delete $reader
+    if { $failed } {
+      error "$file was not read back: $message"
+    }
+
+    set budgets {}
+    foreach port $ports {
+      set name [get_full_name $port]
+      if { ![dict exists $written_delays $name] } {
+        error "$name has no input delay"
+      }
+      set clocks [dict keys [dict get $written_delays $name]]
+      if { $clocks != [list $clock] } {
+        error "$name has input delays of [join $clocks {, }], expected $clock alone"
+      }
+      set delays [dict get $written_delays $name $clock]
+      set budget {}
+      foreach side { max min } {
+        foreach edge { rise fall } {
+          if { ![dict exists $delays $edge $side] } {
+            error "$name has no $edge $side input delay"
+          }
+        }
+        if { [dict get $delays rise $side] != [dict get $delays fall $side] } {
+          error "$name has $side input delays that differ for a rise and a fall"
+        }
+        lappend budget [dict get $delays rise $side]
+      }
+      lappend budget [dict get $delays reference]
+      dict set budgets $name $budget
+    }
+    return $budgets
+  }
+
+  # The ports of a pattern, whose timed paths must end in the block and in no
+  # other part of the design.
+  proc block_inputs { instance pattern } {
+    set ports [get_ports -quiet $pattern]
+    if { [llength $ports] == 0 } {
+      error "no port $pattern for $instance"
+    }
+    set inside 0
+    set outside {}
+    set path_ends [find_timing_paths -from $ports -path_delay min_max \
+                     -group_path_count 1000000 -endpoint_path_count 1]
+    foreach path_end $path_ends {
+      set name [get_full_name [get_property $path_end endpoint]]
+      if { [string first "$instance/" $name] == 0 } {
+        incr inside
+      } else {
+        lappend outside $name
+      }
+    }
+    if { $inside == 0 || [llength $outside] > 0 } {
+      set example [expr { [llength $outside] ? ", such as at [lindex $outside 0]" : "" }]
+      error "paths from $pattern end $inside times in $instance and [llength $outside] times elsewhere$example"
+    }
+    return $ports
+  }
+
+  # ==========================================================================
   # Parasitics and constraints
   # ==========================================================================
   # The parasitics are read ahead of the constraints, so that the port budgets
   # count from the mean arrival on the extracted tree. The top's are read again
   # afterwards, since a load that the constraints set on a port is timed wrongly
-  # until its net is annotated anew.
+  # until its net is annotated anew, and the check's own constraints come last.
   set faults {}
   if { [catch {
     if { $block_spef != "" } {
@@ -143,6 +322,9 @@ if { [catch {
 
     if { $top_spef != "" } {
       read_spef $top_spef
+    }
+    if { $own_constraints != "" } {
+      source $own_constraints
     }
   } message] } {
     verdict 0 "the constraints or parasitics were not read: $message"
@@ -331,6 +513,11 @@ if { [catch {
   puts [format "  %-22s %s" "parasitics" [expr { [llength $given_spefs] ? [join $given_spefs ", "] : "none" }]]
   puts [format "  %-22s %d for %d nets (%d drivers with loads, %d slice pins), %.3f%%, limit %.3f%%" "unannotated" \
     $missing $driven [llength $unannotated] [llength $boundary] [expr { 100 * $unannotated_share }] [expr { 100 * $share }]]
+  puts [format "  %-22s %s" "own constraints" [expr { $own_constraints != "" ? $own_constraints : "none" }]]
+  foreach entry $flat_means {
+    lassign $entry instance mean count
+    puts [format "  %-22s %.2f ps over %d registers" "mean arrival $instance" $mean $count]
+  }
   puts [format "  %-22s %s" "check_setup" [expr { [llength $holes] ? [join $holes ", "] : "clean" }]]
   puts [format "  %-22s %.1f ps setup, %.1f ps hold" "total negative slack" $tns $hold_tns]
   puts ""
@@ -352,6 +539,9 @@ if { [catch {
   puts $channel "Flat $top, mode $mode, corner $corner, $clocks clocks"
   puts $channel "netlists:   [join $netlists {, }]"
   puts $channel "parasitics: [join $given_spefs {, }]"
+  foreach entry $flat_means {
+    puts $channel [format "mean clock: %s %.2f ps" {*}[lrange $entry 0 1]]
+  }
   puts $channel ""
   close $channel
   report_checks -path_delay max -group_path_count 20 -endpoint_path_count 1 -format end >> $report
