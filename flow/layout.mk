@@ -138,7 +138,7 @@ $$($(1)_RESULTS)/2_3_floorplan_tapcell.odb: $$($(1)_RESULTS)/2_2_floorplan_macro
 	$$(call run_stage,$(1),2_3_floorplan_tapcell,do-2_3_floorplan_tapcell)
 
 $$($(1)_RESULTS)/2_floorplan.odb: $$($(1)_RESULTS)/2_3_floorplan_tapcell.odb $$($(1)_SETTINGS) \
-    flow/$(1)/pdn.tcl $$(wildcard flow/$(1)/bumps.tcl)
+    flow/$(1)/pdn.tcl $$(wildcard flow/$(1)/supply.tcl)
 	$$(call run_stage,$(1),2_floorplan,do-2_4_floorplan_pdn do-2_floorplan do-2_floorplan.sdc)
 
 # placement: first placement and scan stitch, timing-driven placement,

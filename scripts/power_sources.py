@@ -4,28 +4,27 @@
 # ----------------------------------------------------------------------------
 """Print the [power] sources of the top's sign-off configuration.
 
-Each bump patch that the top's floorplan writes to power_sources.txt is fed
-at its middle and at four points 1 um inside its corners, since a bump
-contacts its whole pad and not one point of it.
+The top's supply script writes one feed point to power_sources.txt for each
+M9 landing of a via stack and three for each bump on the mesh.
 
-usage: power_sources.py POWER_SOURCES_TXT PATCH_SIZE_UM
+usage: power_sources.py POWER_SOURCES_TXT
 """
 import sys
 
 
 def main():
-    if len(sys.argv) != 3:
+    if len(sys.argv) != 2:
         sys.exit(__doc__)
-    half = float(sys.argv[2]) / 2 - 1.0
     points = {"VDD": [], "VSS": []}
     with open(sys.argv[1]) as source:
-        for line in source:
+        for number, line in enumerate(source, 1):
             if line.startswith("#") or not line.strip():
                 continue
-            net, layer, x, y = line.split()
-            x, y = float(x), float(y)
-            for dx, dy in ((0, 0), (-half, -half), (half, -half), (-half, half), (half, half)):
-                points[net].append(f'["{layer}", {x + dx:.3f}, {y + dy:.3f}]')
+            fields = line.split()
+            if len(fields) != 4 or fields[0] not in points:
+                sys.exit(f"power_sources.py: line {number} is not 'NET LAYER X Y': {line.strip()}")
+            net, layer, x, y = fields
+            points[net].append(f'["{layer}", {float(x):.3f}, {float(y):.3f}]')
     if not points["VDD"] or not points["VSS"]:
         sys.exit("power_sources.py: no feed points for VDD or VSS")
     print("[power]")

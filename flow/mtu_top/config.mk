@@ -54,16 +54,19 @@ export MACRO_ROWS_HALO_Y    = 2
 export MACRO_EDGE_BLOCK_UM  = 0.2
 export TAPCELL_TCL          = $(LAYOUT_SCRIPTS)/tapcell.tcl
 export PDN_TCL              = $(LEVEL_DIR)/pdn.tcl
-export POST_PDN_TCL         = $(LEVEL_DIR)/bumps.tcl
+export POST_PDN_TCL         = $(LEVEL_DIR)/supply.tcl
 
-# M8 and M9 mesh: one strap of each rail every TOP_MESH_PITCH_UM, and a
-# 10 um patch of each rail every 40 um on M9 for the bumps
+# M8 and M9 mesh: one strap of each rail every TOP_MESH_PITCH_UM, with a bump
+# of each rail every TOP_BUMP_PITCH_UM. Via stacks with M9 landings stand on
+# the slices' M6 pins and on the straps over the register files, and the mesh
+# keeps TOP_FEED_CLEARANCE_UM from them.
 export TOP_MESH_WIDTH_UM     = 1.6
 export TOP_MESH_PITCH_UM     = 20
 export TOP_MESH_OFFSET_UM    = 9.2
 export TOP_MESH_CUT_PITCH_UM = 0.114 0.114
 export TOP_BUMP_PITCH_UM     = 40
-export TOP_BUMP_SIZE_UM      = 10
+export TOP_FEED_CLEARANCE_UM = 1.1
+export TOP_FEED_MACROS       = fakeregfile*
 
 # ============================================================================
 # Clock trees
