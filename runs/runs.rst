@@ -6,6 +6,8 @@ Each run that decided something has a record of its own in this folder. The
 table gives the stage reached and the main figures at the slow corner; hold
 is the worst at any corner. An overflow marked adj. counts tracks over the
 global router's adjusted capacity, where every edge still had free tracks.
+A DRC entry of part means that the deck was stopped before it had run on
+all of its windows; the run's record says what it found.
 
 ===========  =========  ===============  ========  ========  =====  ========  =====  ====================================
 Run          Level      Stage reached    WNS (ps)  TNS (ps)  Hold   Overflow  DRC    Area
@@ -30,4 +32,5 @@ route-3      mtu_slice  detailed route   +9.4      0         +5.3   750 adj.  0 
 route-3      mtu_top    detailed route   +18.2     0         +7.9   0         0      12 hold buffers made faster
 signoff-3    mtu_slice  whole sign-off   +5.0      0         +2.7   0         0      SIGNOFF PASS, 82,326 cells
 signoff-3    mtu_top    whole sign-off   +10.7     0         +10.4  0         3      19.0% drop, 3 grid rules in DRC
+ir-top-3     mtu_top    drop, DRC alone  +6.6      0         +10.9  0         part   1.38% drop, stacks under the pins
 ===========  =========  ===============  ========  ========  =====  ========  =====  ====================================
