@@ -99,13 +99,14 @@ layout-signoff: $(addprefix final-,$(LAYOUT_SIGNOFF_LEVELS))
 
 ci: bench early $(CI_EXTRA) layout-signoff
 
-# The layouts of both levels are built first. A whole run takes tens of
+# The layouts of both levels are built first, and their floorplans and
+# placements held to the floorplan targets. A whole run takes tens of
 # minutes and most of the memory, so the levels run one after the other, the
 # slice first. The own checks and flat timing then read the layouts and the
 # runs' netlists and parasitics; every part runs even when one fails.
 SIGNOFF_OWN_CHECKS ?= checks flat-timing trunk-report-mtu_slice trunk-report-mtu_top
 
-signoff: final-mtu_slice views final-mtu_top
+signoff: final-mtu_slice views final-mtu_top layout-check
 	status=0; \
 	$(SIGNOFF) run signoff/mtu_slice.toml || status=1; \
 	$(SIGNOFF) run signoff/mtu_top.toml || status=1; \
