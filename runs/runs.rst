@@ -33,4 +33,6 @@ route-3      mtu_top    detailed route   +18.2     0         +7.9   0         0 
 signoff-3    mtu_slice  whole sign-off   +5.0      0         +2.7   0         0      SIGNOFF PASS, 82,326 cells
 signoff-3    mtu_top    whole sign-off   +10.7     0         +10.4  0         3      19.0% drop, 3 grid rules in DRC
 ir-top-3     mtu_top    drop, DRC alone  +6.6      0         +10.9  0         part   1.38% drop, stacks under the pins
+signoff-4    mtu_slice  whole sign-off   +5.0      0         +2.7   0         0      SIGNOFF PASS, as signoff-3
+signoff-4    mtu_top    whole sign-off   +6.6      0         +10.9  0         0      SIGNOFF PASS, 1.38% drop
 ===========  =========  ===============  ========  ========  =====  ========  =====  ====================================

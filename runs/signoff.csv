@@ -14,16 +14,16 @@ mtu_slice,synth_cells,62375
 mtu_slice,timed_endpoints,75268
 mtu_slice,wire_length_um,630459
 mtu_top,bench_classified_lanes_per_cycle,16
-mtu_top,cell_area_um2,5424.4
+mtu_top,cell_area_um2,5418.44
 mtu_top,core_area_um2,141894
 mtu_top,die_area_um2,143604
 mtu_top,excepted_endpoints,852
 mtu_top,exceptions,7
-mtu_top,hold_slack_ns,0.010442
+mtu_top,hold_slack_ns,0.010946
 mtu_top,max_delays_ns,0.74
 mtu_top,period_ns,0.7407
-mtu_top,power_mw,99.8607
-mtu_top,setup_slack_ns,0.0107
+mtu_top,power_mw,695.819
+mtu_top,setup_slack_ns,0.006584
 mtu_top,synth_cells,18793
-mtu_top,timed_endpoints,37199
-mtu_top,wire_length_um,604133
+mtu_top,timed_endpoints,37193
+mtu_top,wire_length_um,603791

@@ -10,50 +10,53 @@ register-file macros. The specification is `doc/specification.rst`.
 
 ![Routed slice](doc/images/mtu_slice.png)
 
-**Status: the slice is signed off; the top is not.** The slice's whole
-sign-off run (signoff-3) ended SIGNOFF PASS. The top's whole run on it
-ended SIGNOFF FAIL: it passed its timing in both modes at every corner, its
-clock checks, routing, LVS, crossings, equivalence and the mutants, and its
-levels check failed only because the slice's GDS had been written again,
-with a new write time, before the run began (run alone on the restored file,
-it passed). Open at the top: three DRC rules in its power
-grid (the M7 pads and V6 cuts of the via stacks down to M6, and the bumps'
-M9 patches), its static drop (19.0% against 1.5%), and the flat timing of
-the slices' observation inputs. The whole runs are recorded in
-`runs/signoff_3.rst`. The RTL is frozen at commit 4347cba. The open items
-are listed in `signoff/pending`.
+**Status: both levels are signed off.** The whole sign-off runs of run
+signoff-4 ended SIGNOFF PASS for the slice (29 checks passed) and for the
+top (29 checks passed), on the layouts that the flow of commit 5e42475
+builds, and the project's own checks passed on them: flat timing in both
+modes at SS and FF, the four-state reset check, scan shift, Vt share,
+channels, utilization, the floorplan check and the trunk reports. The runs
+are recorded in `runs/signoff_4.rst`. `make signoff` has not yet been run
+as one command from a clean checkout; its parts were run one by one on the
+working tree's build. The RTL is frozen at commit 4347cba. `signoff/pending`
+lists no open item.
 
 ## Targets and results
 
 The table gives each target of the requirements against the figure
 measured, and the run that gave it. Runs are recorded in `runs/`, and the
-whole sign-off runs of both levels (run signoff-3) are recorded in
-`runs/signoff_3.rst`, with excerpts of their reports. The layouts come from
-the flow of commit a339532 (run route-3). Figures that rest on the register
-files' typical-only timing and power views are estimates.
+whole sign-off runs of both levels (run signoff-4) are recorded in
+`runs/signoff_4.rst`, with excerpts of their reports. Figures that rest on
+the register files' typical-only timing and power views are estimates.
 
 | Target | Limit | mtu_slice | mtu_top | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 740.7 ps | +5.0 ps slack (estimate) | +10.7 ps slack (estimate) | signoff-3 |
-| Hold at every corner | 10 ps uncertainty | +2.7 ps slack (FF) | +10.4 ps slack (FF) | signoff-3 |
-| Shift mode, 100 MHz | 10 ns | +197.4 ps setup, +2.7 ps hold | +132.4 ps setup, +10.4 ps hold | signoff-3 |
-| Ring clock | 5000 ps | met | met | signoff-3 |
-| Trace clock | 1000 ps | n/a | met | signoff-3 |
-| Flat timing across the levels | no negative slack | n/a | -20.3 ps setup, -9.0 ps hold at SS, at the observation inputs (open) | flat-timing on signoff-3 |
+| Core clock, setup at SS, 0.63 V, 100 C | 740.7 ps | +5.0 ps slack (estimate) | +6.6 ps slack (estimate) | signoff-4 |
+| Hold at every corner | 10 ps uncertainty | +2.7 ps slack (FF) | +10.9 ps slack (FF) | signoff-4 |
+| Shift mode, 100 MHz | 10 ns | +197.4 ps setup, +2.7 ps hold | +123.7 ps setup, +10.9 ps hold | signoff-4 |
+| Ring clock | 5000 ps | met | met | signoff-4 |
+| Trace clock | 1000 ps | n/a | met | signoff-4 |
+| Flat timing across the levels | no negative slack | n/a | +22.9 ps setup, +18.0 ps hold at SS; +5.9 ps hold at FF | flat-timing on signoff-4 |
 | Placed timing within about 5% of the period | -37 ps at SS | -0.6 ps | +55.9 ps | route-2, place-top-3 |
-| Lanes classified per cycle | 16 to 32 | 16 | 16 | signoff-3 |
-| Slice instances | about 68,000 | 82,326 placed cells | n/a | signoff-3 |
-| Starting utilization | 58% | 58.3% | n/a (outline set by the slices) | CI utilization |
-| SLVT share | at most 32% | 3.2% | 3.5% | CI vt-share, a339532 |
-| Clock transition | 70 ps | 30.6 ps at TT; 0 clock pins over 70 ps at SS in the flow's report | 0 clock pins over 70 ps at any corner in the flow's report | signoff-3, route-3 |
-| Data transition | 160 ps | within 160 ps at every corner | within 160 ps at every corner | signoff-3 |
-| Port skew at the slice's registers | 5% of the period | 9.3 ps at SS | n/a | signoff-3 |
-| Clock trunk on M5-M6 (slice), M6-M7 (top) | at least 95% | 98.8% core, 95.8% ring | 98.0% core, 99.1% trace, 99.2% ring | route-3 |
-| Static IR drop, slice / top share | 0.5% / 1.5% | 0.43% | 19.0% (open) | signoff-3 |
-| Top plain channels | at most 10 um | n/a | 8.3 to 9.7 um | CI channels |
-| DRC, LVS, routing | clean | clean | routing and LVS clean; DRC fails three rules in the power grid's via stacks and bump patches (open) | signoff-3 |
-| Power on the workload | none | 149.0 mW at TT (estimate) | 695.9 mW at TT in all, 149.0 mW of it in each slice (estimate; power check run alone, see the record) | signoff-3 |
-| Coverage, lines and branches | 90% | 99.6%, 99.5% | passed (90% bars) | signoff-3 |
+| Lanes classified per cycle | 16 to 32 | 16 | 16 | signoff-4 |
+| Slice instances | about 68,000 | 82,326 placed cells | n/a | signoff-4 |
+| Die area goal | 23,700 / 143,700 um2 | 23,644 um2 | 143,604 um2 | signoff-4 |
+| Starting utilization | 58% | 58.3% | n/a (outline set by the slices) | utilization on signoff-4's layouts |
+| SLVT share | at most 32% | 3.2% | 3.5% | vt-share on signoff-4's layouts |
+| Clock transition | 70 ps | 30.6 ps at TT | 36.8 ps at TT | signoff-4 |
+| Data transition | 160 ps | within 160 ps at every corner | within 160 ps at every corner | signoff-4 |
+| Port skew at the slice's registers | 5% of the period | 9.3 ps at SS | n/a | signoff-4 |
+| Clock trunk on M5-M6 (slice), M6-M7 (top) | at least 95% | 98.8% core, 95.8% ring | 97.1% core, 99.4% trace, 99.3% ring | trunk reports on signoff-4's layouts |
+| Static IR drop, slice / top share | 0.5% / 1.5% | 0.43% | 1.38% (estimate) | signoff-4 |
+| Top plain channels | at most 10 um | n/a | 8.3 to 9.7 um | channels on signoff-4's layouts |
+| DRC, LVS, routing | clean | clean | clean (DRC on 292 of 1,456 windows, as the check draws them) | signoff-4 |
+| Power on the workload | none | 149.0 mW at TT (estimate) | 695.8 mW at TT in all, 149.0 mW of it in each slice (estimate) | signoff-4 |
+| Coverage, lines and branches | 90% | 99.6%, 99.5% | 99.7%, 99.4% | signoff-4 |
+
+The top's drop leaves 0.12% of its share; its worst point is a clock buffer
+between the two columns of register files, which the mesh feeds, while each
+slice drops 0.55% and each register file 0.31% through the via stacks under
+their pins (run ir-top-3).
 
 ## Use
 
@@ -66,9 +69,10 @@ checks at both levels, synthesis and the layout flow of both levels at full
 size to GDS, the early sign-off on each placed level, the sign-off command's
 macro, grid, routing and slack checks on both routed levels, the equivalence
 proofs, the floorplan check and the project's own checks with their
-bad-input cases. `make signoff` runs the whole sign-off of both levels, the
-slice first, on the layouts that the flow builds; `make flat-timing` then
-times the two levels flat from their final netlists and parasitics.
+bad-input cases. `make signoff` builds both layouts to GDS and holds their
+floorplans to the floorplan targets, runs the whole sign-off of both levels,
+the slice first, and then the project's own checks, the flat timing of the
+two levels from their final netlists and parasitics, and the trunk reports.
 
 The project needs the `signoff` command, OpenROAD-flow-scripts with the
 ASAP7 platform, OpenROAD, Verilator, KLayout and the tools listed in
