@@ -121,4 +121,4 @@ for want of its floorplan DEF, which only the floorplan check builds, so
 ``make signoff`` was not run as one command from a clean checkout in this
 session. The layouts were built by the flow in the working tree, whose
 stages rerun only on changed inputs, and each level's whole run, the flat
-timing and the own checks were started one by one. CI_DRY_RUN
+timing and the own checks were started one by one.
