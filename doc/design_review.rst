@@ -38,8 +38,9 @@ R9      serious   The stage registers carry 1,536 lane bits each, about 6,000   
 R10     serious   58% utilization applied to the final area gives 48% at the     The 58% is measured at the floorplan on the           floorplan check in CI
                   floorplan.                                                     synthesized cells after the scan swap, with taps
                                                                                  and macros.
-R11     serious   A 0.12 mm2 top with single feed points reads about 1.8% of     Drop shared 0.5% to the slice and 1.5% to the top,    static IR drop at both levels (not run yet)
-                  drop against a share of 1.2%.                                  top fed over M9 patches of about 10 um.
+R11     serious   A 0.12 mm2 top with single feed points reads about 1.8% of     Drop shared 0.5% to the slice and 1.5% to the top,    static IR drop at both levels, run
+                  drop against a share of 1.2%.                                  top fed through a via stack under each slice pin      signoff-4
+                                                                                 and register-file strap, with an M9 landing above
 R12     minor     The forward select and the 48-bit subtraction behind the       The selected value is registered in D2 and the        placed timing of the slice
                   register file's clock-to-output take about 737 ps.             subtraction is made in D3.
 R13     minor     ``trace_tvalid`` stays high for two or three cycles into a     ``trace_rst_n`` resets the port's flops at the        ``mtu_top:trace_reset``

@@ -1,6 +1,6 @@
-===============================================================
+================================================================
 Run ir-top-3: via stacks under the slices' pins, bumps as strips
-===============================================================
+================================================================
 
 The top's static drop was 19.0% (VDD) and 18.4% (VSS) against 1.5% in run
 signoff-3, at the middle of slice 1, and the top's DRC failed three rules,
