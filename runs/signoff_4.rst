@@ -121,4 +121,9 @@ for want of its floorplan DEF, which only the floorplan check builds, so
 ``make signoff`` was not run as one command from a clean checkout in this
 session. The layouts were built by the flow in the working tree, whose
 stages rerun only on changed inputs, and each level's whole run, the flat
-timing and the own checks were started one by one.
+timing and the own checks were started one by one. CI's command (``.ci/run``)
+then ran on a clean clone of commit b739f34 with an empty home and ended
+with exit 0 in 99 minutes; the GDS that it built for each level was byte
+for byte the one that this run judged (SHA-256 83ba3166... for the slice,
+d88d38db... for the top), so a clean checkout builds the signed-off
+layouts.
