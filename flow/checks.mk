@@ -40,7 +40,7 @@ endef
 # ============================================================================
 # Four-state reset check
 # ============================================================================
-XCHECK_CASES := $(sort $(wildcard tests/xcheck/*.patch))
+XCHECK_CASES := $(sort $(wildcard tests/cases/xcheck/*.patch))
 
 xcheck: $(addprefix xcheck-,$(CHECK_LEVELS))
 
@@ -73,7 +73,7 @@ xcheck-cases:
 SCAN_DEF_mtu_slice ?= build/mtu_slice/layout/mtu_slice.place.def
 SCAN_DEF_mtu_top   ?= build/mtu_top/layout/mtu_top.place.def
 SCAN_CELLS         ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell
-SCAN_CASES         := $(sort $(wildcard tests/scan/*.txt))
+SCAN_CASES         := $(sort $(wildcard tests/cases/scan/*.txt))
 
 scan_chains = build/$(1)/layout/results/asap7/$(1)/base/scan_chains.txt
 scan_work   = $(CHECK_WORK)/scan/$(1)

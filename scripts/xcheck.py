@@ -102,7 +102,7 @@ def main():
         models = sorted(glob.glob(os.path.join("models", "*.v")))
         if not models:
             raise CheckError("no simulation models in models/")
-        testbench = os.path.join("tests", "xcheck", f"{level}_xcheck_tb.sv")
+        testbench = os.path.join("tb", f"{level}_xcheck_tb.sv")
         if not os.path.isfile(testbench):
             raise CheckError(f"no testbench {testbench}")
         if arguments.patch:

@@ -93,5 +93,5 @@ folder `build/` is created by make.
 | `designs/` | design descriptions for the sign-off command |
 | `doc/` | specification, interface behaviour and review record |
 | `runs/` | run table, run records and the sign-off record |
-| `tests/` | bad-input cases of the project's own checks |
+| `tests/` | bad-input cases of the project's own checks, in `tests/cases/` |
 | `tools/` | tool settings, synthesis and equivalence scripts, tool notes |
