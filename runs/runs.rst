@@ -35,4 +35,6 @@ signoff-3    mtu_top    whole sign-off   +10.7     0         +10.4  0         3 
 ir-top-3     mtu_top    drop, DRC alone  +6.6      0         +10.9  0         part   1.38% drop, stacks under the pins
 signoff-4    mtu_slice  whole sign-off   +5.0      0         +2.7   0         0      SIGNOFF PASS, as signoff-3
 signoff-4    mtu_top    whole sign-off   +6.6      0         +10.9  0         0      SIGNOFF PASS, 1.38% drop
+signoff-5    mtu_slice  whole sign-off   +5.0      0         +2.7   0         0      SIGNOFF PASS, clean checkout
+signoff-5    mtu_top    whole sign-off   +6.6      0         +10.9  0         0      SIGNOFF PASS, clean checkout
 ===========  =========  ===============  ========  ========  =====  ========  =====  ====================================

@@ -10,17 +10,16 @@ register-file macros. The specification is `doc/specification.rst`.
 
 ![Routed slice](doc/images/mtu_slice.png)
 
-**Status: both levels are signed off.** The whole sign-off runs of run
-signoff-4 ended SIGNOFF PASS for the slice (29 checks passed) and for the
-top (29 checks passed), on the layouts that the flow of commit 5e42475
-builds, and the project's own checks passed on them: flat timing in both
-modes at SS and FF, the four-state reset check, scan shift, Vt share,
-channels, utilization, the floorplan check and the trunk reports. The runs
-are recorded in `runs/signoff_4.rst`. `make signoff` has not yet been run
-as one command from a clean checkout; its parts were run one by one on the
-working tree's build, and a clean clone built both layouts byte for byte
-as judged (CI's command, exit 0 in 99 minutes). The RTL is frozen at commit 4347cba. `signoff/pending`
-lists no open item.
+**Status: both levels are signed off.** `make signoff`, run as one command
+on a clean checkout of commit edcf016 with an empty build folder (run
+signoff-5, `runs/signoff_5.rst`), ended SIGNOFF PASS for the slice and for
+the top, and every own check passed on its databases: flat timing in both
+modes at SS and FF, the four-state reset check, scan shift through every
+chain, Vt share, channels, utilization, the floorplan check and the trunk
+reports. Its figures equal those of run signoff-4 (`runs/signoff_4.rst`),
+which the table gives. The RTL is frozen at commit 4347cba. `signoff/pending`
+lists no open item. The hand-off views and the integration notes are not yet
+in the repository.
 
 ## Targets and results
 
