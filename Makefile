@@ -34,6 +34,10 @@ layout:
 	@exit 1
 endif
 
+ifneq ($(wildcard flow/handoff.mk),)
+include flow/handoff.mk
+endif
+
 # ============================================================================
 # Own checks
 # ============================================================================
@@ -104,11 +108,13 @@ ci: bench early $(CI_EXTRA) layout-signoff
 # minutes and most of the memory, so the levels run one after the other, the
 # slice first. The own checks and flat timing then read the layouts and the
 # runs' netlists and parasitics; every part runs even when one fails.
+# SIGNOFF_FLAGS=--release applies the release bars to both whole runs.
 SIGNOFF_OWN_CHECKS ?= checks flat-timing trunk-report-mtu_slice trunk-report-mtu_top
+SIGNOFF_FLAGS      ?=
 
 signoff: final-mtu_slice views final-mtu_top layout-check
 	status=0; \
-	$(SIGNOFF) run signoff/mtu_slice.toml || status=1; \
-	$(SIGNOFF) run signoff/mtu_top.toml || status=1; \
+	$(SIGNOFF) run signoff/mtu_slice.toml $(SIGNOFF_FLAGS) || status=1; \
+	$(SIGNOFF) run signoff/mtu_top.toml $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k $(SIGNOFF_OWN_CHECKS) || status=1; \
 	exit $$status
