@@ -200,7 +200,9 @@ chunks in the order sent, with chunk bit 0 first.
 A chunk is closed when it holds 256 bits, or when it holds fewer and no record
 bit has been added for ``flush_cycles`` core cycles (0 turns this off). A
 closed chunk is written into the chunk queue with its bit count. The packer
-stalls while the queue is full.
+stalls while the queue is full. A close that falls due while the chunk
+closed before it still waits for the queue is held back, and a record that
+arrives meanwhile joins the open chunk.
 
 The chunk queue holds 64 chunks of 256 bits in four ``fakeregfile_64x64``
 macros side by side, and their bit counts in flops.
@@ -215,8 +217,11 @@ A chunk moves from a slice to the top in every core cycle in which
 
 While ``chunk_restart`` is 1 the slice empties D1 to D4, the record buffer,
 the packer, the chunk queue and its link register, and clears the table's
-valid bits. It holds ``chunk_valid`` at 0 and counts every record that
-reaches D1 as an admission drop. The classifier keeps running.
+valid bits. ``chunk_valid`` can still be 1 in the first cycle of the
+restart, when the top's ``chunk_ready`` is already 0, and it is 0 from the
+second cycle until two cycles after ``chunk_restart`` falls. Every record
+that reaches D1 while ``chunk_restart`` is 1, or in the cycle after it
+falls, counts as an admission drop. The classifier keeps running.
 
 5. Top
 ======
@@ -262,7 +267,9 @@ and the tree never stops with data in it. A fill above 491 bits gives two
 words in consecutive cycles.
 
 A funnel that holds some bits but has taken no chunk for ``root_flush_cycles``
-core cycles (0 turns this off) is closed, one or two cycles after the limit. Its word is padded with zeros and
+core cycles (0 turns this off) is closed, one or two cycles after the limit
+and once the drain buffer has space. A chunk that reaches the align stage
+before the close cancels it and joins the open word. The word is padded with zeros and
 has the close flag. A decoder reading a close word skips the rest of the word
 after the last whole chunk, where it finds a pad tag or fewer than 11 bits.
 
@@ -589,95 +596,399 @@ register.
 10. Floorplan
 =============
 
-The slice is about 2:1 with its long edges horizontal. The observation pins
-run along the south edge in lane order, so that lane i's intake flops,
-subtractor and comparator form a column above its own pins. The compaction
-crossbar and form select occupy the middle band. The delta coder, its four
-table macros, the record buffer, the packer and the four chunk-queue macros
-occupy the north band, with the chunk link pins at the middle of the north
-edge. The ring node, registers and counters sit at the west end. Macros stay
-clear of the south pin band, face their pins to the logic that they serve, and
-are placed R0 or MY.
+10.1 Slice
+----------
 
-The starting utilization is 58%, measured at the floorplan with the
-synthesized cells after the scan swap, the taps and the macros over the core.
+The slice is 2:1 with its long edges horizontal. The observation pins run
+along the south edge in lane order, so that lane i's intake flops, subtractor
+and comparator form a column above its own pins. The compaction crossbar and
+form select occupy the middle band. The delta coder, its four table macros,
+the record buffer, the packer and the four chunk-queue macros occupy the
+north band, with the chunk link pins at the middle of the north edge. The
+ring node, registers and counters sit at the west end, next to the ring,
+reset and scan pins.
 
-The top is about 2:1. A west column holds the eight drain-buffer macros in
-two columns of four, the drain, the pacer, the AXI4-Stream port flops and the
-ring hub, next to the west-edge ports. Slices 0 (west) and 1 (east) form the
-lower row in R0 with their observation ports south. Slices 2 (west) and 3
-(east) form the upper row in MX with their observation ports north. The spine
-between the rows holds leaf node A between slices 0 and 2, leaf node B
-between slices 1 and 3, and the root at its west end beside the drain buffer,
-so that trace data flows east to west. The channels between slices and
-between a slice and the die edge are plain, at most 10 um wide, and hold only
-port buffers and repeaters.
+The eight register files stand in the north band with their top edges at the
+core's top edge (108.000 um), the warp table west of the link pins and the
+chunk queue east of them. The unmirrored macro has its pins on its west edge.
+Within each group of four the orientations are MY, R0, MY and R0 from west to
+east, so that each pair faces its pins into a 21 um channel of rows, and the
+two pairs of a group stand back to back with a 3 um halo each. A group is
+therefore 4 x 8.36 + 2 x 21 + 6 = 81.44 um wide. The warp table ends 24 um
+west of the slice's middle (108.378 um) and the chunk queue starts 24 um east
+of it, which leaves 48 um for the 38.7 um of link pins. Each position is
+rounded to the 54 nm site grid across and down to the 48 nm M4 grid, so the
+chunk queue's top edges lie 32 nm below the core's. The lower-left corners
+are listed below.
 
-The slice's ``core_clk`` is distributed by an H-tree of 64 taps from the pin
-at the middle of the north edge, on M5 and M6. Each tap drives leaf buffers
-and copies of the clock gates, so that gated and free registers lie at the
-same depth, and the register files' clock pins hang on the register tree.
-The top's ``core_clk`` trunk runs on M6 and M7 from the west edge along the
-spine to the slices' clock pins, to an H-tree of the spine's registers and
-back to the west column. The top's registers are delayed by the slices'
-insertion delay less 35 ps, so that the observation inputs, which run from
-the top's pins straight into the slices, keep their budget. The trace clock
-is distributed in the west column from a root beside its pin to four taps,
-one for each quarter of its registers by height, and to two taps of its own
-for the drain buffer's read clocks. ``ring_clk`` gets a built tree at both
-levels.
+=====================  ======================  ===========  ==================
+Macro                  Master                  Orientation  Lower left (um)
+=====================  ======================  ===========  ==================
+warp table bank 0      ``fakeregfile_128x64``  MY           2.916, 74.400
+warp table bank 1      ``fakeregfile_128x64``  R0           32.292, 74.400
+warp table bank 2      ``fakeregfile_128x64``  MY           46.656, 74.400
+warp table bank 3      ``fakeregfile_128x64``  R0           76.032, 74.400
+chunk queue column 0   ``fakeregfile_64x64``   MY           132.354, 79.968
+chunk queue column 1   ``fakeregfile_64x64``   R0           161.730, 79.968
+chunk queue column 2   ``fakeregfile_64x64``   MY           176.094, 79.968
+chunk queue column 3   ``fakeregfile_64x64``   R0           205.470, 79.968
+=====================  ======================  ===========  ==================
+
+The slice's pins are placed by edge as listed below. Each edge's pins stand
+one pitch apart in the order given after the table, taking the layers in
+turn.
+
+=====  =====  ===========  ==========  ==================================================
+Edge   Pins   Layers       Pitch (um)  Placement
+=====  =====  ===========  ==========  ==================================================
+south  1,582  M3, M5       0.1356      core width over the pins, from half a pitch in
+north  269    M3, M5       0.144       ``core_clk`` at the middle of the edge, on M5
+west   174    M4           0.384       downward from 2 um below the core's top edge
+=====  =====  ===========  ==========  ==================================================
+
+On the south edge the pins run from west to east by lane, each lane's
+``obs_mask`` bit followed by its 48 address bits from bit 48i up, with
+``obs_valid``, ``obs_warp`` and ``obs_op`` between lanes 15 and 16. The pins
+need at least 1,582 x 0.13 + 4 = 209.66 um, which the core's width of
+214.596 um exceeds. On the north edge they run from west to east as
+``chunk_data`` bits 0 to 127, ``chunk_bits``, ``chunk_valid``, ``core_clk``,
+``chunk_ready``, ``chunk_restart`` and ``chunk_data`` bits 128 to 255. On the
+west edge they run from north to south as ``ring_out_data`` bits 63 to 0,
+``ring_out_valid``, ``ring_in_data`` bits 63 to 0, ``ring_in_valid``,
+``ring_clk``, ``ring_rst_n``, ``core_rst_n``, ``scan_en``, ``scan_out`` bits
+19 to 0 and ``scan_in`` bits 19 to 0. The ring and reset pins are nearest the
+north corner, so that at the top they lie next to the spine in both rows.
+
+10.2 Top
+--------
+
+The top's height is 0.54 of its width. A west column holds the eight
+drain-buffer macros in two columns of four, the drain, the pacer, the
+AXI4-Stream port flops and the ring hub, next to the west-edge ports. Slices 0
+(west) and 1 (east) form the lower row in R0 with their observation ports
+south. Slices 2 (west) and 3 (east) form the upper row in MX with their
+observation ports north. The spine between the rows holds leaf node A between
+slices 0 and 2, leaf node B between slices 1 and 3, and the root at its west
+end beside the drain buffer, so that trace data flows east to west.
+
+The outline is built up from the slice's outline, the register file's width
+of 8.36 um and the channel settings, from the west and the south die edge.
+Each edge across is rounded up to 0.432 um (8 sites, which keeps the M3 to M5
+tracks) and each edge up to 2.16 um (8 rows, which keeps the M4 tracks). The
+spine is the larger of 40 um and the height that would make the die 2:1,
+which is 515.376 x 0.5 - 2 x 109.080 - 2 x 8.640 = 22.2 um, so 40 um sets it.
+The bands across the die, from west to east, are listed below.
+
+===================================  ==========  ==========  ================
+Band                                 From (um)   Width (um)  Setting (um)
+===================================  ==========  ==========  ================
+port strip                           0           17.280      1.08 + 16
+drain-buffer column, MY              17.280      8.360
+channel between the columns          25.640      21.016      21
+drain-buffer column, R0              46.656      8.360
+gap to the slices                    55.016      10.216      10
+slices 0 and 2                       65.232      216.756
+channel between the slices           281.988     8.316       8
+slices 1 and 3                       290.304     216.756
+east channel                         507.060     8.316       8
+===================================  ==========  ==========  ================
+
+The bands up the die, from south to north, are listed below.
+
+===================================  ==========  ==========  ================
+Band                                 From (um)   Width (um)  Setting (um)
+===================================  ==========  ==========  ================
+south channel                        0           8.640       8
+slices 0 and 1, R0                   8.640       109.080
+spine                                117.720     42.120      at least 40
+slices 2 and 3, MX                   159.840     109.080
+north channel                        268.920     9.720       8
+===================================  ==========  ==========  ================
+
+Every gap between a slice and another slice or the die edge, other than the
+spine and the west column, is a plain channel. A plain channel must be at
+most 10 um wide and must hold no macro. There are eight (run signoff-5): the
+channel between the slices of each row and the east channel of each row at
+8.316 um, the two south channels at 8.640 um and the two north channels at
+9.720 um. The rounding to the grids makes them 0.3 to 1.7 um wider than their
+8 um settings. No placement blockage keeps standard cells out of them.
+
+The drain buffer's register files stand in two columns, the west one (the
+first four macros by name) in MY and the east one in R0, so that both face
+their pins into the channel between them. A column steps 37.632 um, the
+macro's 33.6 um and two 2 um halos on the 48 nm grid, and its stack of
+146.496 um is centred on the spine's middle at 138.78 um. The slices and
+macros are placed as listed below.
+
+==============================  ===========  ======================================
+Instances                       Orientation  Lower left (um)
+==============================  ===========  ======================================
+``u_slice0``                    R0           65.232, 8.640
+``u_slice1``                    R0           290.304, 8.640
+``u_slice2``                    MX           65.232, 159.840
+``u_slice3``                    MX           290.304, 159.840
+drain buffer, west column       MY           17.280, and 65.520, 103.152, 140.784,
+                                             178.416 up
+drain buffer, east column       R0           46.656, at the same heights
+==============================  ===========  ======================================
+
+Each observation pin of the top stands on the die edge straight across the
+channel from its slice's pin, at the same x and on the same layer, on the
+south edge for slices 0 and 1 and on the north edge for slices 2 and 3. The
+other 566 pins are spread over the west edge from 4 um above its south end to
+4 um below its north end, 0.478 um apart, on M4 and M6 in turn, with the three
+clock pins on M6. From south to north they are ``trace_tdata`` bits 0 to 255,
+``trace_tvalid``, ``trace_tlast``, ``trace_tready``, ``trace_rst_n``,
+``trace_clk``, ``core_clk``, ``core_rst_n``, ``ring_clk``, ``ring_rst_n``,
+``ring_in_valid``, ``ring_in_data``, ``ring_out_valid``, ``ring_out_data``,
+``scan_en``, ``scan_in`` and ``scan_out``, every bus from bit 0 up.
+
+10.3 Power grid
+---------------
+
+The static drop budget is 2% of the supply, of which the slice takes 0.5%
+and the top 1.5%. The grid of each level is listed below. The straps of the
+two rails on a layer stand side by side at the spacing given.
+
+======================  ========================================  ========================================
+Layer                   Slice                                     Top
+======================  ========================================  ========================================
+M1, M2                  follow-pin rails                          follow-pin rails
+M5                      0.12 um, each rail every 2.7 um,          0.12 um, each rail every 5.4 um,
+                        0.192 um apart                            0.192 um apart
+M5 on register files    0.12 um, each rail every 0.54 um          0.12 um, each rail every 0.54 um
+M6                      0.288 um, each rail every 5.4 um,         0.288 um, each rail every 5.4 um,
+                        0.384 um apart                            2.7 um apart
+M7                      none                                      via stacks only
+M8, M9                  none                                      1.6 um, each rail every 20 um,
+                                                                  10 um apart
+supply pins             the M6 straps, 20 of each rail            every M9 shape
+======================  ========================================  ========================================
+
+The slice's supply pins run the core's whole width. The register files' own
+M5 straps join their M4 rails to the M6 straps above, and the core grid
+reaches each macro's edge with no halo. The top leaves M7 to the signals that
+cross the slices and to the clock trunk. It has a bump of each rail every
+40 um, the VSS bumps shifted by half a pitch both ways, and each bump feeds
+the M9 strap of its rail beneath it at three points 4 um apart.
+
+A via stack stands on the middle of every M6 supply pin of each slice and
+climbs to an M9 landing of 1.776 by 1.592 um, which is a supply pin of the
+top. The slice's pins come in pairs, VDD 0.384 um above VSS, so the two
+landings of a pair stand on either side, 0.2 um apart, each 0.704 um off its
+pin. Three M7 bars 0.616 um apart carry each pin to one M8 pad of the
+landing's size. The drain buffer's register files get the same stack on every
+M6 strap over their middle. Where an M9 strap crosses an M6 strap or a slice
+pin of its rail, two M7 bars and an M8 pad 0.8 um tall join them, unless the
+pad would come near an M8 strap or the other rail's M9, and the mesh is cut
+back 1.1 um around each column of landings.
+
+One slice pin's path from the top's supply pin to the pin's middle is given
+below, with M6 at 0.380 and M7 to M9 at 0.401 ohm a square, V6 and V7 at 8.2
+and V8 at 6.3 ohm a cut (run ir-top-3).
+
+=========================================  ==============================  ==========
+Part                                       Size                            Ohm
+=========================================  ==============================  ==========
+V6 under one bar                           28 cuts (7 by 4)                0.293
+M7 bar, pin to landing's middle            0.544 um wide, 0.704 um long    0.519
+V7 under one bar                           140 cuts (7 by 20)              0.059
+Middle bar in all                                                          0.871
+M6 to a side bar, and M8 back              0.616 um each way               0.813, 0.155
+Side bar in all                                                            1.839
+Three bars in parallel                                                     0.447
+V8 to the landing                          255 cuts (17 by 15)             0.025
+Pin to landing                                                             0.472
+=========================================  ==============================  ==========
+
+A slice at 149.0 mW and 0.7 V draws 213 mA a rail. Twenty paths of 0.472 ohm
+in parallel give 0.024 ohm, so 5.0 mV or 0.72% of the supply, within the
+top's 1.5% (10.5 mV). The mesh's own stacks on the same pins lie in parallel
+and bring the drop at the slices down to 0.55% (run ir-top-3).
+
+The static drop of each level is listed below. It rests on the register
+files' typical-only power and is an estimate.
+
+==========================================  ======================  ======  ==========
+Figure                                      Value                   Limit   Run
+==========================================  ======================  ======  ==========
+slice, worst rail                           0.43%                   0.5%    signoff-4
+top, VDD and VSS                            1.38% and 0.84%         1.5%    signoff-4
+top, at the slices' pins                    0.55% (3.2 to 3.9 mV)           ir-top-3
+top, at the drain buffer's register files   0.31% and 0.32%                 ir-top-3
+==========================================  ======================  ======  ==========
+
+The top's worst drop, 9.65 mV on VDD, lies at a clock buffer of the drain
+buffer's macro clocks between the two columns of register files (run
+signoff-4). Current density in the grid was not checked (run ir-top-3).
+
+10.4 Clock trees
+----------------
+
+The slice's ``core_clk`` enters on M5 at the middle of the north edge. A root
+buffer under the pin drives the middle of the core, from which an H-tree
+halves the core across its longer side six times, to 64 taps, on M5 and M6.
+Each tap drives leaf buffers, each over at most 32 registers, and copies of
+the clock gates, each over at most 16 registers, so that gated and free
+registers lie at the same depth. A tap with more than 12 such loads drives
+them through buffers of its own. The register files' clock pins are taken
+off the clocks before the tree is built and hang on the register tree, each
+through a buffer at the macro, or beside the nearest leaf buffer where that
+lies over 15 um away. After the tree, a tap whose registers' mean arrival
+lies more than 12.5 ps before the mean over all registers gets a buffer ahead
+of it, in at most two rounds, because the registers at the ports must lie
+within 37 ps of that mean. The port skew is 9.3 ps at SS (run signoff-4).
+
+The top's clock pins are on M6 at the west edge. The core clock's trunk runs
+from a root beside its pin to the spine's west end and along the spine,
+through a repeater halfway, to the middle between the slices' clock pins.
+There it splits to one tap over each pair of slice clock pins, to an H-tree of
+the spine's registers with 16 taps, and back west through a relay to the west
+column, whose two halves end in four taps. Below the register taps the tree is
+built as in the slice, and a register file's write clock takes its buffer at
+the macro unless the nearest leaf buffer lies over 60 um away. After the tree,
+the heads of the spine and column branches take a buffer a round, in at most
+24 rounds, while the mean arrival of their registers lies more than 12.5 ps
+before the aim. The aim is the slices' insertion delay, read from the slice's
+slow view under a late derate of 1.10, less 35 ps. The observation inputs,
+which run from the top's pins straight into the slices, then keep their
+budget.
+
+The trace clock is distributed in the west column from a root beside its pin
+to two halves, each at the middle of half of the domain's registers by
+height, gated registers included. Each half drives two taps, one at the
+middle of each quarter of those registers, and a tap at the middle of the
+south or north four register files, whose read clocks each take a buffer at
+the macro. ``ring_clk`` is built by the tree builder from its pin at both
+levels, with the slices' ring clock pins among its sinks at the top.
+
+The trunks keep to two layers at each level, and at least 95% of each
+trunk's wire must lie on them. The trunk layers and the shares as built
+(run signoff-5) are listed below.
+
+=========  =============  ============  ============  ================================
+Level      Clock          Trunk layers  Share         Trunk buffer
+=========  =============  ============  ============  ================================
+mtu_slice  ``core_clk``   M5, M6        98.8%         ``BUFx12f_ASAP7_75t_L``
+mtu_slice  ``ring_clk``   M5, M6        95.8%         built by the tree builder
+mtu_top    ``core_clk``   M6, M7        97.1%         ``BUFx24_ASAP7_75t_L``
+mtu_top    ``trace_clk``  M6, M7        99.4%         ``BUFx24_ASAP7_75t_L``
+mtu_top    ``ring_clk``   M6, M7        99.3%         built by the tree builder
+=========  =============  ============  ============  ================================
+
+The leaf buffers are ``BUFx12f_ASAP7_75t_L`` and the gate copies
+``ICGx4_ASAP7_75t_L`` at both levels. The tree's buffers stand with their
+middles between an M5 strap of each rail, because the thin rails from a clock
+buffer to the nearest strap dropped the most supply in the slice. The clock
+slew at TT is 30.6 ps in the slice and 36.8 ps at the top (run signoff-4), and
+no clock pin of either level exceeds 70 ps at SS in the flow's own report (run
+route-3).
 
 11. Timing
 ==========
 
 Sign-off uses the kit's SS, TT and FF corners with 5% OCV, early and late, on
 cells and nets. The grade script adds the end-of-life aging derate at SS,
-making the late derate 1.10 on data and clock paths there. Cells with only a
-typical view, the register files among them, take 10% instead of 5%, and 15%
-late at SS. Uncertainty is 3% of the period for setup and 10 ps for hold in
-every mode. Maximum transition is 70 ps on clock nets and 160 ps on data nets
-at every corner.
+making the late derate 1.10 on data and clock paths there. The register
+files, which have a typical view only, take 10% instead of 5%, and 15% late
+at SS. Uncertainty is 3% of the period for setup and 10 ps for hold in every
+mode. Maximum transition is 70 ps on clock nets and 160 ps on data nets at
+every corner.
 
-At most 32% of the instances of each level are SLVT cells.
+At most 32% of the instances of each level are SLVT cells. As built, 3.2% of
+the slice's and 3.5% of the top's are (run signoff-5).
 
-Long paths are cut in the RTL, not by exceptions. Every crossing has a
-``set_max_delay`` of at most 0.74 ns with its hold check removed. No
-multicycle or false path is used inside one clock.
+Long paths are cut in the RTL, not by exceptions. Every crossing and every
+raw reset input has a ``set_max_delay`` of 0.74 ns with its hold check
+removed. No multicycle or false path is used inside one clock.
+
+The sign-off slacks of each level are listed below, in ps, from run
+signoff-4. Run signoff-5 built both levels again from a clean checkout and
+passed its record check against them. The figures rest on the register
+files' typical-only models and are estimates.
+
+=============================  ==========================  ==========================
+Figure                         mtu_slice                   mtu_top
+=============================  ==========================  ==========================
+setup, func, SS / TT / FF      +5.0 / +84.6 / +117.3       +6.6 / +106.6 / +148.3
+hold, func, SS / TT / FF       +5.7 / +7.4 / +2.7          +23.2 / +21.8 / +10.9
+setup, shift, SS               +197.4                      +123.7
+=============================  ==========================  ==========================
+
+The flat timing of the top, with the slices' netlists and parasitics, is
+listed below in ps (run signoff-5). It rests on the same models and is an
+estimate.
+
+==========  ======  ==========  =========
+Mode        Corner  Setup       Hold
+==========  ======  ==========  =========
+func        SS      +22.9       +18.0
+func        FF      +153.2      +5.9
+shift       SS      +123.1      +18.0
+shift       FF      +437.0      +5.9
+==========  ======  ==========  =========
 
 12. Sizes
 =========
 
-The sizing parameter L, the lanes classified per cycle, was set from the
-first synthesis and placement of the slice at L = 32, which held 66,046 logic
-cells and 84,963 placed instances against the estimate of 68,000 instances.
-The same slice at L = 16 held 61,711 logic cells and 78,831 placed instances,
-so L = 16 brings the slice nearest the estimate and was chosen (runs synth-1
-and place-2). Halving the
-lanes removed 7% of the slice and not the third that was planned, because the
-intake, the base select, the 31-position compaction output, the delta coder,
-the record buffer, the packer and the chunk queue keep their size. The slice
-estimate is therefore corrected to about 80,000 placed instances before the
-clock tree.
+The sizing parameter L, the lanes classified per cycle, was first built at L =
+32. That slice held 66,046 logic cells after synthesis (run synth-1) and
+84,963 placed instances (run place-2) against the estimate of 68,000
+instances. The same slice at L = 16 held 61,711 logic cells and 78,831 placed
+instances (run place-2), so L = 16 brings the slice nearest the estimate and
+was chosen. Halving the lanes removed 7% of the slice's logic cells and not
+the third that was planned, because the intake, the base select, the
+31-position compaction output, the delta coder, the record buffer, the packer
+and the chunk queue keep their size. The slice estimate is therefore corrected
+to about 80,000 placed instances before the clock tree.
 
-The size of each level at the starting utilization is listed below.
+The size of each level as built is listed below.
 
-==========  ====================  =============================
-Level       Logic cells           Placed instances
-==========  ====================  =============================
-mtu_slice   61,559                78,417 (run route-2)
-mtu_top     18,528 (own logic)    40,472 and 4 slices (route-2)
-==========  ====================  =============================
+=================================  ==========================  ==================================
+Figure                             mtu_slice                   mtu_top
+=================================  ==========================  ==================================
+cells after synthesis              62,375 (run signoff-5)      18,793, slices not counted
+                                                               (run signoff-5)
+placed instances at placement      not recorded                40,472, slices not counted
+                                                               (run place-top-3)
+placed cells at sign-off           82,326 (run signoff-4)      not recorded
+utilization                        66.5% at sign-off           71.6% at placement
+                                   (run signoff-4)             (run place-top-3)
+=================================  ==========================  ==================================
 
-The outline of each level at the starting utilization of 58% is listed
-below. The top's core holds the four slices, the drain buffer's register
-files and its own logic.
+The outline of each level is listed below, from runs signoff-4 and
+signoff-5. The die
+keeps a margin of 1.08 um around the core on every side.
 
-==========  ====================  ====================
-Level       Die (um)              Core (um)
-==========  ====================  ====================
-mtu_slice   216.756 x 109.080     214.596 x 106.920
-mtu_top     515.376 x 278.640     513.216 x 276.480
-==========  ====================  ====================
+==========  ====================  ====================  =============  =============
+Level       Die (um)              Core (um)             Die (um2)      Goal (um2)
+==========  ====================  ====================  =============  =============
+mtu_slice   216.756 x 109.080     214.596 x 106.920     23,644         at most 23,700
+mtu_top     515.376 x 278.640     513.216 x 276.480     143,604        at most 143,700
+==========  ====================  ====================  =============  =============
+
+The slice's core is sized at the floorplan for a starting utilization of
+58%. Its area is the synthesized cells after the scan swap, the macros and
+an estimate of the taps, divided by 0.58. Its width is the square root of
+twice that area, rounded to the 54 nm site, and its height is the nearest
+count of 0.27 um rows that is 4 modulo 8, which keeps the M4 pins of the
+mirrored slices on the top's M4 tracks. That gives 3,974 sites by 396 rows,
+with the height 0.498 of the width. The starting utilization was measured at
+0.5832 against a target of 0.58 +- 0.01 (run signoff-5). The top's outline
+follows from the slices and the channels as in section 10.2, and its
+utilization is a result.
+
+The power of each level on the workload at TT is listed below (run
+signoff-4). It rests on the register files' typical-only models and is an
+estimate.
+
+==========  ==========  ==============================================
+Level       Power (mW)  Of which
+==========  ==========  ==============================================
+mtu_slice   149.0       87.3 in the eight register files
+mtu_top     695.8       149.0 in each slice, 99.8 in the top's own cells
+                        and the drain buffer
+==========  ==========  ==============================================
 
 The RTL is frozen at the commit that split the root's shifter and gave the
 top's units a core reset register each (4347cba). A later change of the RTL
