@@ -947,13 +947,13 @@ The size of each level as built is listed below.
 =================================  ==========================  ==================================
 Figure                             mtu_slice                   mtu_top
 =================================  ==========================  ==================================
-cells after synthesis              62,375 (run signoff-5)      18,793, slices not counted
-                                                               (run signoff-5)
-placed instances at placement      not recorded                40,472, slices not counted
-                                                               (run place-top-3)
-placed cells at sign-off           82,326 (run signoff-4)      not recorded
-utilization                        66.5% at sign-off           71.6% at placement
-                                   (run signoff-4)             (run place-top-3)
+cells after synthesis              62,375 (run signoff-6)      18,793, slices not counted
+                                                               (run signoff-6)
+instances after placement          78,417 (run signoff-6)      40,428, slices not counted
+                                                               (run signoff-6)
+placed cells at sign-off           82,326 (run signoff-6)      43,217, slices not counted
+                                                               (run signoff-6)
+utilization at sign-off            66.5% (run signoff-6)       72.2% (run signoff-6)
 =================================  ==========================  ==================================
 
 The outline of each level is listed below, from runs signoff-4 and

@@ -37,4 +37,6 @@ signoff-4    mtu_slice  whole sign-off   +5.0      0         +2.7   0         0 
 signoff-4    mtu_top    whole sign-off   +6.6      0         +10.9  0         0      SIGNOFF PASS, 1.38% drop
 signoff-5    mtu_slice  whole sign-off   +5.0      0         +2.7   0         0      SIGNOFF PASS, clean checkout
 signoff-5    mtu_top    whole sign-off   +6.6      0         +10.9  0         0      SIGNOFF PASS, clean checkout
+signoff-6    mtu_slice  release bars     +5.0      0         +2.7   0         0      SIGNOFF PASS, release 1.0
+signoff-6    mtu_top    release bars     +6.6      0         +10.9  0         0      SIGNOFF PASS, release 1.0
 ===========  =========  ===============  ========  ========  =====  ========  =====  ====================================

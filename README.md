@@ -8,50 +8,52 @@ AXI4-Stream trace port. It is built on ASAP7 at a 1.35 GHz core clock as four
 identical slice partitions (`mtu_slice`) and a top level (`mtu_top`), with 40
 register-file macros. The specification is `doc/specification.rst`.
 
-![Routed slice](doc/images/mtu_slice.png)
+<img src="doc/images/mtu_top.png" width="480" alt="Routed mtu_top with its four slices">
 
-**Status: both levels are signed off.** `make signoff`, run as one command
-on a clean checkout of commit edcf016 with an empty build folder (run
-signoff-5, `runs/signoff_5.rst`), ended SIGNOFF PASS for the slice and for
-the top, and every own check passed on its databases: flat timing in both
-modes at SS and FF, the four-state reset check, scan shift through every
-chain, Vt share, channels, utilization, the floorplan check and the trunk
-reports. Its figures equal those of run signoff-4 (`runs/signoff_4.rst`),
-which the table gives. The RTL is frozen at commit 4347cba. `signoff/pending`
-lists no open item. The hand-off views and the integration notes are not yet
-in the repository.
+**Status: release 1.0, both levels signed off.** `make signoff
+SIGNOFF_FLAGS=--release`, run as one command on a clean checkout of commit
+fe09cec with an empty build folder and an empty home (run signoff-6), ended
+SIGNOFF PASS under the release bars for the slice and for the top, and every
+own check passed on its databases: flat timing in both modes at SS and FF,
+the four-state reset check, scan shift through every chain, Vt share,
+channels, utilization, the floorplan check and the trunk reports. `make
+handoff` then built the hand-off views in the same checkout at commit
+36a8f25, which changed no input of the layouts. The record check of each
+level found every figure equal to the one recorded in `runs/signoff.csv`. The RTL is
+frozen at commit 4347cba, and `signoff/pending` lists no open item. The
+release and its open items are recorded in `runs/release_1_0.rst`.
 
 ## Targets and results
 
 The table gives each target of the requirements against the figure
 measured, and the run that gave it. Runs are recorded in `runs/`, and the
-whole sign-off runs of both levels (run signoff-4) are recorded in
-`runs/signoff_4.rst`, with excerpts of their reports. Figures that rest on
+release run of both levels (run signoff-6) is recorded in
+`runs/release_1_0.rst`, with excerpts of its reports. Figures that rest on
 the register files' typical-only timing and power views are estimates.
 
 | Target | Limit | mtu_slice | mtu_top | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 740.7 ps | +5.0 ps slack (estimate) | +6.6 ps slack (estimate) | signoff-4 |
-| Hold at every corner | 10 ps uncertainty | +2.7 ps slack (FF) | +10.9 ps slack (FF) | signoff-4 |
-| Shift mode, 100 MHz | 10 ns | +197.4 ps setup, +2.7 ps hold | +123.7 ps setup, +10.9 ps hold | signoff-4 |
-| Ring clock | 5000 ps | met | met | signoff-4 |
-| Trace clock | 1000 ps | n/a | met | signoff-4 |
-| Flat timing across the levels | no negative slack | n/a | +22.9 ps setup, +18.0 ps hold at SS; +5.9 ps hold at FF | flat-timing on signoff-4 |
+| Core clock, setup at SS, 0.63 V, 100 C | 740.7 ps | +5.0 ps slack (estimate) | +6.6 ps slack (estimate) | signoff-6 |
+| Hold at every corner | 10 ps uncertainty | +2.7 ps slack (FF) | +10.9 ps slack (FF) | signoff-6 |
+| Shift mode, 100 MHz | 10 ns | +197.4 ps setup, +2.7 ps hold | +123.7 ps setup, +10.9 ps hold | signoff-6 |
+| Ring clock | 5000 ps | met | met | signoff-6 |
+| Trace clock | 1000 ps | n/a | met | signoff-6 |
+| Flat timing across the levels | no negative slack | n/a | +22.9 ps setup, +18.0 ps hold at SS; +5.9 ps hold at FF | flat-timing on signoff-6 |
 | Placed timing within about 5% of the period | -37 ps at SS | -0.6 ps | +55.9 ps | route-2, place-top-3 |
-| Lanes classified per cycle | 16 to 32 | 16 | 16 | signoff-4 |
-| Slice instances | about 68,000 | 82,326 placed cells | n/a | signoff-4 |
-| Die area goal | 23,700 / 143,700 um2 | 23,644 um2 | 143,604 um2 | signoff-4 |
-| Starting utilization | 58% | 58.3% | n/a (outline set by the slices) | utilization on signoff-4's layouts |
-| SLVT share | at most 32% | 3.2% | 3.5% | vt-share on signoff-4's layouts |
-| Clock transition | 70 ps | 30.6 ps at TT | 36.8 ps at TT | signoff-4 |
-| Data transition | 160 ps | within 160 ps at every corner | within 160 ps at every corner | signoff-4 |
-| Port skew at the slice's registers | 5% of the period | 9.3 ps at SS | n/a | signoff-4 |
-| Clock trunk on M5-M6 (slice), M6-M7 (top) | at least 95% | 98.8% core, 95.8% ring | 97.1% core, 99.4% trace, 99.3% ring | trunk reports on signoff-4's layouts |
-| Static IR drop, slice / top share | 0.5% / 1.5% | 0.43% | 1.38% (estimate) | signoff-4 |
-| Top plain channels | at most 10 um | n/a | 8.3 to 9.7 um | channels on signoff-4's layouts |
-| DRC, LVS, routing | clean | clean | clean (DRC on 292 of 1,456 windows, as the check draws them) | signoff-4 |
-| Power on the workload | none | 149.0 mW at TT (estimate) | 695.8 mW at TT in all, 149.0 mW of it in each slice (estimate) | signoff-4 |
-| Coverage, lines and branches | 90% | 99.6%, 99.5% | 99.7%, 99.4% | signoff-4 |
+| Lanes classified per cycle | 16 to 32 | 16 | 16 | signoff-6 |
+| Slice instances | about 68,000 | 82,326 placed cells | n/a | signoff-6 |
+| Die area goal | 23,700 / 143,700 um2 | 23,644 um2 | 143,604 um2 | signoff-6 |
+| Starting utilization | 58% | 58.3% | n/a (outline set by the slices) | utilization on signoff-6's layouts |
+| SLVT share | at most 32% | 3.2% | 3.5% | vt-share on signoff-6's layouts |
+| Clock transition | 70 ps | 30.6 ps at TT | 36.8 ps at TT | signoff-6 |
+| Data transition | 160 ps | within 160 ps at every corner | within 160 ps at every corner | signoff-6 |
+| Port skew at the slice's registers | 5% of the period | 9.3 ps at SS | n/a | signoff-6 |
+| Clock trunk on M5-M6 (slice), M6-M7 (top) | at least 95% | 98.8% core, 95.8% ring | 97.1% core, 99.4% trace, 99.3% ring | trunk reports on signoff-6's layouts |
+| Static IR drop, slice / top share | 0.5% / 1.5% | 0.43% (estimate) | 1.38% (estimate) | signoff-6 |
+| Top plain channels | at most 10 um | n/a | 8.3 to 9.7 um | channels on signoff-6's layouts |
+| DRC, LVS, routing | clean | clean | clean (DRC on 292 of 1,456 windows, as the check draws them) | signoff-6 |
+| Power on the workload | none | 149.0 mW at TT (estimate) | 695.8 mW at TT in all, 149.0 mW of it in each slice (estimate) | signoff-6 |
+| Coverage, lines and branches | 90% | 99.6%, 99.5% | 99.7%, 99.4% | signoff-6 |
 
 The top's drop leaves 0.12% of its share; its worst point is a clock buffer
 between the two columns of register files, which the mesh feeds, while each
@@ -73,6 +75,9 @@ bad-input cases. `make signoff` builds both layouts to GDS and holds their
 floorplans to the floorplan targets, runs the whole sign-off of both levels,
 the slice first, and then the project's own checks, the flat timing of the
 two levels from their final netlists and parasitics, and the trunk reports.
+`make signoff SIGNOFF_FLAGS=--release` holds both whole runs to the release
+bars, as run signoff-6 did, and `make handoff` writes the hand-off views
+listed below.
 
 The project needs the `signoff` command, OpenROAD-flow-scripts with the
 ASAP7 platform, OpenROAD, Verilator, KLayout and the tools listed in
@@ -90,7 +95,41 @@ folder `build/` is created by make.
 | `scripts/` | the project's own checks, and the generator of the top's feed points |
 | `signoff/` | sign-off configurations, limits and the list of open items |
 | `designs/` | design descriptions for the sign-off command |
-| `doc/` | specification, interface behaviour and review record |
+| `doc/` | specification, interface behaviour, integration notes and review record |
 | `runs/` | run table, run records and the sign-off record |
 | `tests/` | bad-input cases of the project's own checks, in `tests/cases/` |
 | `tools/` | tool settings, synthesis and equivalence scripts, tool notes |
+
+## Hand-off views
+
+`make handoff` writes the views of both levels from their final routed
+databases into `build/handoff/LEVEL/`, building the layouts first where they
+are missing. Nothing under `build/` is committed. The views of one level
+alone are made by `make handoff-mtu_slice` or `make handoff-mtu_top`.
+
+| View | Path under `build/handoff/LEVEL/` |
+|---|---|
+| GDS, the top with the slices merged | `LEVEL.gds` |
+| LEF abstract with pins, obstructions and supply pins | `LEVEL.lef` |
+| Liberty, SS, TT and FF, one corner a session | `LEVEL_slow.lib`, `LEVEL_typical.lib`, `LEVEL_fast.lib` |
+| SPEF of each corner | `LEVEL_slow.spef`, `LEVEL_typical.spef`, `LEVEL_fast.spef` |
+| final Verilog netlist | `LEVEL.v` |
+| SDC of each mode | `LEVEL_func.sdc`, `LEVEL_shift.sdc`, reading `constraints/LEVEL.sdc` |
+| grade script | `grade.tcl` |
+| clock trunk report | `trunk.rpt` |
+| sign-off configurations and limits | `signoff/` |
+
+The Liberty views are written from constraints without the ports' driving
+cell, with the grade's derates in force. The timing-model writer applies
+the derates to the setup and hold checks of the inputs but writes the
+clock-to-output arcs at nominal delay, so those arcs
+must be derated late by the chip (1.10 at SS, 1.05 at TT and FF), as the
+top's sign-off derates the slice's view. The kit has one
+set of extraction rules, so the SPEF of the three corners differ only in
+rounding. The top's SPEF holds the top's own nets, and the slices' nets are
+in the slice's SPEF. Each mode's SDC sets the mode and reads the level's
+constraints, which source the grade script beside them and the sign-off
+command's SDC helper (`/opt/signoff/sdc.tcl`) for the mean clock arrival
+that the port budgets count from. `doc/integration.rst` gives the pins,
+clocks, resets, budgets, supply, scan and ring use for the chip.
+
