@@ -2,7 +2,8 @@
 Release 1.0 and run signoff-6
 ==================================================
 
-Release 1.0 is cut from commit 36a8f25 and its documents. It rests on run
+Release 1.0 is the commit that adds this record. Its RTL, constraints and
+layout settings are those of commit fe09cec, and it rests on run
 signoff-6, in which ``make signoff SIGNOFF_FLAGS=--release`` ran as one
 command on a fresh clone of commit fe09cec, with an empty build folder and
 an empty home, from 18:12 to 21:08 UTC. The clone lay beside the project's
