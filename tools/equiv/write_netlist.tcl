@@ -43,4 +43,68 @@ puts "write_netlist: [$block getName] [llength [$block getInsts]] instances,\
  $left_out of them of $kinds without logic left out"
 puts "write_netlist: cells left out [join $physical {, }]"
 
+# Spare cells whose outputs reach nothing hold no function of the design,
+# and neither do tie cells that feed only those, so both are left out. A
+# spare that a fix has put to use stays in the proof with its tie cells.
+proc output_loads {inst} {
+  set loads 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net == "NULL"} {
+      continue
+    }
+    incr loads [llength [$net getBTerms]]
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal]} {
+        incr loads
+      }
+    }
+  }
+  return $loads
+}
+
+set unused [dict create]
+set used 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![string match spare_* $name] || [regexp {^spare_\d+_TIE_\d+$} $name]} {
+    continue
+  }
+  if {[output_loads $inst] == 0} {
+    dict set unused $name $inst
+  } else {
+    incr used
+  }
+}
+foreach inst [$block getInsts] {
+  if {![regexp {^spare_\d+_TIE_\d+$} [$inst getName]]} {
+    continue
+  }
+  set feeds_used 0
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {![$iterm isOutputSignal] || $net == "NULL"} {
+      continue
+    }
+    foreach load [$net getITerms] {
+      if {[$load isInputSignal] && ![dict exists $unused [[$load getInst] getName]]} {
+        set feeds_used 1
+      }
+    }
+  }
+  if {!$feeds_used} {
+    dict set unused [$inst getName] $inst
+  }
+}
+dict for {name inst} $unused {
+  $inst setDoNotTouch 0
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] != "NULL"} {
+      [$iterm getNet] setDoNotTouch 0
+    }
+  }
+  odb::dbInst_destroy $inst
+}
+puts "write_netlist: [dict size $unused] unused spare and tie cells left out, $used spares in use kept"
+
 write_verilog -remove_cells $physical $::env(EQUIV_NETLIST)
