@@ -151,7 +151,7 @@ $$($(1)_RESULTS)/3_3_place_gp.odb: $$($(1)_RESULTS)/3_1_place_gp_skip_io.odb $$(
 	$$(call run_stage,$(1),3_3_place_gp,do-3_3_place_gp)
 
 $$($(1)_RESULTS)/3_4_place_resized.odb: $$($(1)_RESULTS)/3_3_place_gp.odb $$($(1)_SETTINGS) \
-    $$(wildcard flow/scripts/scan_enable_*.tcl)
+    $$(wildcard flow/scripts/scan_enable_*.tcl) flow/scripts/resize_pre.tcl flow/scripts/spare_cells.tcl
 	$$(call run_stage,$(1),3_4_place_resized,do-3_4_place_resized)
 
 $$($(1)_RESULTS)/3_place.odb: $$($(1)_RESULTS)/3_4_place_resized.odb $$($(1)_SETTINGS)
@@ -240,12 +240,15 @@ $$($(1)_DIR)/abstract/$(1).lef: $$($(1)_RESULTS)/6_final.odb $$($(1)_RESULTS)/1_
 	  && $$($(1)_ORFS) run ABSTRACT_CORNER=typical ABSTRACT_DIR=$$(abspath $$(@D)) RUN_SCRIPT=$$(abspath flow/scripts/abstract.tcl) RUN_LOG_NAME_STEM=abstract_typical \
 	  && $$($(1)_ORFS) run ABSTRACT_CORNER=fast ABSTRACT_DIR=$$(abspath $$(@D)) RUN_SCRIPT=$$(abspath flow/scripts/abstract.tcl) RUN_LOG_NAME_STEM=abstract_fast)
 
-# floorplan and scan targets, at the floorplan and after placement
-layout-check-$(1): $$($(1)_DIR)/$(1).floorplan.def $$($(1)_DIR)/$(1).place.def
+# floorplan and scan targets, at the floorplan and after placement, and the
+# spare cell plan on the final layout
+layout-check-$(1): $$($(1)_DIR)/$(1).floorplan.def $$($(1)_DIR)/$(1).place.def $$($(1)_DIR)/$(1).final.def
 	$$(call need_tool,CHECK_EXE)$$($(1)_ORFS) run OPENROAD_EXE=$$(CHECK_EXE) RUN_SCRIPT=$$(abspath scripts/check_floorplan.tcl) \
 	  CHECK_LEVEL=$(1) CHECK_STAGE=floorplan CHECK_DEF=$$(abspath $$<) RUN_LOG_NAME_STEM=check_floorplan
 	$$($(1)_ORFS) run OPENROAD_EXE=$$(CHECK_EXE) RUN_SCRIPT=$$(abspath scripts/check_floorplan.tcl) \
 	  CHECK_LEVEL=$(1) CHECK_STAGE=placed CHECK_DEF=$$(abspath $$(word 2,$$^)) RUN_LOG_NAME_STEM=check_placed
+	$$($(1)_ORFS) run OPENROAD_EXE=$$(CHECK_EXE) RUN_SCRIPT=$$(abspath scripts/check_floorplan.tcl) \
+	  CHECK_LEVEL=$(1) CHECK_STAGE=final CHECK_DEF=$$(abspath $$(word 3,$$^)) RUN_LOG_NAME_STEM=check_final
 
 endef
 

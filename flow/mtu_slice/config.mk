@@ -135,5 +135,25 @@ export POST_GLOBAL_PLACE_SKIP_IO_TCL = $(LAYOUT_SCRIPTS)/scan_stitch.tcl
 export PLACE_DENSITY_LB_ADDON        = 0.05
 export GPL_TIMING_DRIVEN             = 1
 export GPL_ROUTABILITY_DRIVEN        = 1
-export PRE_RESIZE_TCL                = $(LAYOUT_SCRIPTS)/scan_enable_free.tcl
+export PRE_RESIZE_TCL                = $(LAYOUT_SCRIPTS)/resize_pre.tcl
 export POST_RESIZE_TCL               = $(LAYOUT_SCRIPTS)/scan_enable_report.tcl
+
+# ============================================================================
+# Spare cells
+# ============================================================================
+# Islands of 17 spares on a staggered grid, placed after global placement.
+# An AO22 with one of the inverters makes the 2:1 multiplexer, which the
+# library lacks.
+export SPARE_MIX               = SDFHx1_ASAP7_75t_R:2 NAND2x1_ASAP7_75t_R:2 NOR2x1_ASAP7_75t_R:2 \
+                               INVx1_ASAP7_75t_R:2 AOI21x1_ASAP7_75t_R:1 OAI21x1_ASAP7_75t_R:1 \
+                               AOI22x1_ASAP7_75t_R:1 OAI22x1_ASAP7_75t_R:1 XOR2x2_ASAP7_75t_R:1 \
+                               XNOR2x2_ASAP7_75t_R:1 AO22x1_ASAP7_75t_R:1 BUFx2_ASAP7_75t_R:2
+export SPARE_PITCH_UM          = 42 24
+export SPARE_ORIGIN_UM         = 31.5 0
+export SPARE_BLOCK_HALO_UM     = 4
+export SPARE_REACH_UM          = 30
+export SPARE_PLAN_REACH_UM     = 26
+export SPARE_TIE_CELL          = TIELOx1_ASAP7_75t_R
+export SPARE_TIE_FANOUT        = 16
+export SPARE_ISLANDS           = 30
+export SPARE_AREA_SHARE        = 0.02

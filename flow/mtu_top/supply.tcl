@@ -131,7 +131,8 @@ proc clear_mesh { x0 y0 x1 y1 } {
 # V7 cuts, share one M8 pad of the landing's size, and 255 V8 cuts join the
 # pad to the landing. The V7 and V8 arrays are centred on the landing.
 #
-# The slices' supply pins come in pairs, VDD 0.384 um below VSS, so that a
+# The slices' supply pins come in pairs 0.384 um apart, VDD above VSS in
+# slices 0 and 1 and below it in the mirrored slices 2 and 3, so that a
 # pair's landings cannot both be centred on their pins. Each then stands on
 # the side away from its partner, 0.2 um from the other's, and its bars run
 # 0.704 um from the pin to the landing's middle. A landing narrower than
