@@ -34,7 +34,7 @@ set stage $::env(CHECK_STAGE)
 if { ![info exists targets($level)] } {
   error "check_floorplan: no targets for level $level"
 }
-if { $stage ni {floorplan placed} } {
+if { $stage ni {floorplan placed final} } {
   error "check_floorplan: unknown stage $stage"
 }
 lassign $targets($level) target_utilization tolerance top_layer
@@ -61,6 +61,21 @@ proc record { passed name detail } {
   global results
   lappend results [list $passed $name $detail]
   puts [format "%s %-24s %s" [expr { $passed ? "PASS" : "FAIL" }] $name $detail]
+}
+
+proc finish { } {
+  global results
+  set passed 0
+  set failed 0
+  foreach result $results {
+    if { [lindex $result 0] } {
+      incr passed
+    } else {
+      incr failed
+    }
+  }
+  puts "$passed passed, $failed failed"
+  exit [expr { $failed > 0 }]
 }
 
 proc um { value } {
@@ -114,6 +129,12 @@ foreach { port first last } $chain_targets($level) {
 }
 record [expr { [setting SCAN_CHAINS] == $expected_chains }] chain_setting \
   "SCAN_CHAINS [setting SCAN_CHAINS], target $expected_chains"
+
+# The final database is held to the spare cell plan alone.
+if { $stage == "final" } {
+  source [file join [file dirname [info script]] check_spares.tcl]
+  finish
+}
 
 # ============================================================================
 # Starting utilization
@@ -666,11 +687,27 @@ if { $stage == "placed" } {
     }
   }
 
+  # Spare flops stay off the chains, with their scan inputs tied.
   set scan_flops 0
+  set spare_flops 0
   set unchained {}
   foreach inst [$block getInsts] {
     set si [$inst findITerm SI]
-    if { $si != "NULL" } {
+    if { $si != "NULL" && [string match spare_* [$inst getName]] } {
+      incr spare_flops
+      set si_net [$si getNet]
+      set si_driver ""
+      if { $si_net != "NULL" } {
+        foreach iterm [$si_net getITerms] {
+          if { [$iterm isOutputSignal] } {
+            set si_driver [[[$iterm getInst] getMaster] getName]
+          }
+        }
+      }
+      if { ![string match TIE* $si_driver] } {
+        lappend chain_faults "spare flop [$inst getName] takes its scan input from [expr { $si_driver == {} ? {no cell} : $si_driver }]"
+      }
+    } elseif { $si != "NULL" } {
       incr scan_flops
       if { [$si getNet] == "NULL" } {
         lappend unchained [$inst getName]
@@ -686,7 +723,7 @@ if { $stage == "placed" } {
     incr chained [lindex $row 2]
   }
   record [expr { [llength $chain_faults] == 0 }] scan_chains \
-    "[llength $chain_rows] chains, $chained of $scan_flops scan flops, core spread $spread, [expr { $passed_chains($level) }] passed to slices [lrange $chain_faults 0 3]"
+    "[llength $chain_rows] chains, $chained of $scan_flops scan flops, $spare_flops spare flops off the chains, core spread $spread, [expr { $passed_chains($level) }] passed to slices [lrange $chain_faults 0 3]"
   foreach row $chain_rows {
     puts [format "     chain %2d  %-10s %6d" {*}$row]
   }
@@ -695,16 +732,4 @@ if { $stage == "placed" } {
 # ============================================================================
 # Verdict
 # ============================================================================
-set passed 0
-set failed 0
-foreach result $results {
-  if { [lindex $result 0] } {
-    incr passed
-  } else {
-    incr failed
-  }
-}
-puts "$passed passed, $failed failed"
-if { $failed > 0 } {
-  exit 1
-}
+finish

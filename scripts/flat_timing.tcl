@@ -452,13 +452,39 @@ if { [catch {
   # ==========================================================================
   # Constraints checked
   # ==========================================================================
+  # The spare flops' clock pins are tied, so their pins are unclocked and
+  # their inputs unconstrained by design; every other listed pin is a hole.
   with_output_to_variable setup_check { check_setup -verbose }
-  set holes {}
+  set listed [dict create]
+  set order {}
+  set what ""
   foreach line [split $setup_check "\n"] {
     if { [regexp {^Warning: There (?:are|is) (\d+) (.+)\.$} $line match count what] } {
-      lappend holes "$count $what"
+      lappend order $what
+      dict set listed $what [list $count 0 0]
     } elseif { [string match "Warning*" $line] } {
       verdict 0 "unread line of check_setup: $line"
+    } elseif { $what != "" && [regexp {^\s+(\S+)} $line match item] } {
+      lassign [dict get $listed $what] count spare_items other_items
+      if { [regexp {(^|/)spare_\d+_[A-Za-z0-9]+_\d+/} $item] } {
+        incr spare_items
+      } else {
+        incr other_items
+      }
+      dict set listed $what [list $count $spare_items $other_items]
+    }
+  }
+  set holes {}
+  set spare_pins 0
+  foreach what $order {
+    lassign [dict get $listed $what] count spare_items other_items
+    if { $spare_items + $other_items != $count } {
+      verdict 0 "check_setup listed [expr { $spare_items + $other_items }] of $count $what"
+    }
+    if { $other_items > 0 || $spare_items == 0 } {
+      lappend holes "$count $what"
+    } else {
+      incr spare_pins $spare_items
     }
   }
   if { [llength $holes] > 0 } {
@@ -519,6 +545,7 @@ if { [catch {
     puts [format "  %-22s %.2f ps over %d registers" "mean arrival $instance" $mean $count]
   }
   puts [format "  %-22s %s" "check_setup" [expr { [llength $holes] ? [join $holes ", "] : "clean" }]]
+  puts [format "  %-22s %d" "spare pins left out" $spare_pins]
   puts [format "  %-22s %.1f ps setup, %.1f ps hold" "total negative slack" $tns $hold_tns]
   puts ""
   puts [format "  %-18s %10s %10s  %s" region "setup ps" "hold ps" "worst setup endpoint, worst hold endpoint"]

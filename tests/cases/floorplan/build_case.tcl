@@ -195,6 +195,11 @@ foreach inst [$block getInsts] {
   set x [expr { $x + $width + $gap }]
 }
 
+# A case may ask for the flow's spare cell islands.
+if { [info exists case_spares] && $case_spares } {
+  source $::env(LAYOUT_SCRIPTS)/spare_cells.tcl
+}
+
 if { [llength [info procs mutate]] > 0 } {
   mutate
 }
