@@ -96,7 +96,8 @@
       "+test=trace_reset",
       "+test=ring_reset",
       "+test=short_reset",
-      "+test=ring_nodes"
+      "+test=ring_nodes",
+      "+test=scan_func"
     ]
   },
   "macros": [

@@ -113,6 +113,7 @@ module mtu_top_tb;
   wire  [63:0]         ring_in_data;
   wire                 ring_out_valid;
   wire  [63:0]         ring_out_data;
+  logic [84:0]         scan_in;
   wire  [84:0]         scan_out;
 
   mtu_top dut (
@@ -151,7 +152,7 @@ module mtu_top_tb;
     .ring_out_valid (ring_out_valid),
     .ring_out_data  (ring_out_data),
     .scan_en        (1'b0),
-    .scan_in        (85'd0),
+    .scan_in        (scan_in),
     .scan_out       (scan_out)
   );
 
@@ -226,6 +227,15 @@ module mtu_top_tb;
   int                close_words_seen;
   bit                stall_seen;
   logic [255:0]      recent_words[$];
+
+  // scan pins in func
+  bit                scan_toggle;
+  bit                scan_check;
+  longint unsigned   scan_random;
+  logic [84:0]       scan_rose;
+  logic [84:0]       scan_fell;
+  int                scan_changes;
+  longint            scan_samples;
 
   // main
   longint unsigned   main_random;
@@ -596,6 +606,36 @@ module mtu_top_tb;
     if (verbose)
       $display("%0t core cycle %0d: core_rst_n %b trace_rst_n %b ring_rst_n %b", $time, core_cycle,
                core_rst_n, trace_rst_n, ring_rst_n);
+
+  // ==========================================================================
+  // Scan pins in func
+  // ==========================================================================
+  always @(negedge core_clk)
+    if (scan_toggle && random_below(scan_random, 2) == 0) begin
+      logic [84:0] value;
+      value        = {21'(next_random(scan_random)), next_random(scan_random)};
+      scan_rose    = scan_rose | (value & ~scan_in);
+      scan_fell    = scan_fell | (~value & scan_in);
+      scan_in      = value;
+      scan_changes++;
+    end
+
+  // Only bits 0 to 79 are held at 0 in func. Bits 80 to 84 end the top's own
+  // chains, which the layout stitches, so on the netlist they show the last
+  // flop of each chain and no value can be required of them.
+  function automatic void check_scan_out(input string clock);
+    if (!scan_check)
+      return;
+    scan_samples++;
+    if (scan_out[79:0] !== 80'd0)
+      fail($sformatf("scan_out[79:0] %020h at a %s edge while scan_en is 0", scan_out[79:0], clock));
+  endfunction
+
+  always @(posedge core_clk)
+    check_scan_out("core");
+
+  always @(posedge trace_clk)
+    check_scan_out("trace");
 
   // ==========================================================================
   // Ring access
@@ -1451,6 +1491,26 @@ module mtu_top_tb;
     check_accounting(1'b0);
   endtask
 
+  // The workload with scan_in toggling from power-up to the end, every input
+  // bit rising and falling at least once. The gate on the slices' scan_in is
+  // not seen at the ports, since the slices' flops ignore it in func.
+  task automatic test_scan_func();
+    scan_toggle = 1'b1;
+    scan_check  = 1'b1;
+    start_up();
+    set_density(100);
+    run_traffic(1200);
+    drain(6000);
+    check_drained();
+    check_accounting(1'b1);
+    scan_toggle = 1'b0;
+    core_cycles(2);
+    scan_check = 1'b0;
+    $display("scan_in changed %0d times, scan_out sampled %0d times", scan_changes, scan_samples);
+    if (scan_rose !== {85{1'b1}} || scan_fell !== {85{1'b1}})
+      fail($sformatf("scan_in bits that never rose %022h or never fell %022h", ~scan_rose, ~scan_fell));
+  endtask
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1513,6 +1573,14 @@ module mtu_top_tb;
     stall_seen              = 1'b0;
     ring_tag                = 13'h1000;
     ring_monitor_enable     = 1'b0;
+    scan_toggle             = 1'b0;
+    scan_check              = 1'b0;
+    scan_random             = 64'h3c6e_f372_fe94_f82b * longint'(seed + 55);
+    scan_rose               = '0;
+    scan_fell               = '0;
+    scan_changes            = 0;
+    scan_samples            = 0;
+    scan_in                 = '0;
     core_rst_n              = 1'b0;
     trace_rst_n             = 1'b0;
     ring_rst_n              = 1'b0;
@@ -1541,6 +1609,7 @@ module mtu_top_tb;
       "ring_reset":   test_ring_reset();
       "short_reset":  test_short_reset();
       "ring_nodes":   test_ring_nodes();
+      "scan_func":    test_scan_func();
       default:        fail($sformatf("no run named %s", test_name));
     endcase
     u_ring.wait_idle(100);
