@@ -79,10 +79,24 @@ two levels from their final netlists and parasitics, and the trunk reports.
 bars, as run signoff-6 did, and `make handoff` writes the hand-off views
 listed below.
 
+`make ci` runs its steps in three lanes side by side: the checks that read
+no layout, the layout flow with the checks and proofs on it, and the
+sign-off command on the layouts. Each step's start and end times, seconds
+and result are written to `build/ci_times.txt`, which `.ci/run` prints as a
+table at the end, whether CI passes or fails.
+
 The project needs the `signoff` command, OpenROAD-flow-scripts with the
 ASAP7 platform, OpenROAD, Verilator, KLayout and the tools listed in
 `tools/README.rst`, which also says which tool runs each step. The build
-folder `build/` is created by make.
+folder `build/` is created by make. The build reads three environment
+variables, and make stops before any step, in the tool check, when one is
+not set or names a folder that lacks what the table gives.
+
+| Variable | Names | On the project's machines |
+|---|---|---|
+| `FLOW_HOME` | the `flow` folder of OpenROAD-flow-scripts, which holds `platforms/asap7` | `/opt/orfs/flow` |
+| `PDK_ROOT` | the folder of the process kits, which holds `asap7` and is read by the sign-off command | `/opt/pdk` |
+| `PYTHON_EXE` | the Python interpreter that runs the layout flow's helper scripts | `/opt/eda/bin/python3` |
 
 ## Contents
 
