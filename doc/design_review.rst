@@ -280,3 +280,57 @@ slice   96      the ring bridge's error load condition inverted  not covered, su
                                                                  signoff-3 and signoff-4         not change until the answer, so both registers hold
                                                                                                  the same value when it is read
 ======  ======  ===============================================  ==============================  ===================================================
+
+6. Spare cell plan
+==================
+
+The spare cell plan (specification, section 10.5), its layout script and
+its check were read against the requirements by an engineer who did not
+write them, before the first layout with spares was judged. That reading
+used the slice's placed and tree databases of layout run spares-1 and ran
+the sign-off command's structure check on them. The findings and what
+covers each are listed below.
+
+======  ========  =============================================================  ==============================================================
+Id      Severity  Finding                                                        Fix and coverage
+======  ========  =============================================================  ==============================================================
+S1      serious   The equivalence netlist writer stopped on any spare that       Only spares whose outputs reach nothing, and tie cells that
+                  drives a pin, so the first metal fix that uses a spare         feed only those, are left out. A probe on the slice's database
+                  could not be proved.                                           with one spare buffer wired into logic kept that buffer and
+                                                                                 its tie cell (598 left out, 1 kept). No CI case covers it.
+S2      serious   The 60 spare flops of the slice have their clock pins          The sign-off command's placement, structure, equiv,
+                  tied, so timing lists them as unclocked and their inputs       electrical and slack checks passed on the slice with spares
+                  as unconstrained, with no written reason.                      (run so-slice-1). The flat timing check leaves out only pins
+                                                                                 of cells named as spares, and any other unclocked or
+                                                                                 unconstrained pin still fails it (case
+                                                                                 ``unconstrained_output``). The reason is given in the
+                                                                                 specification, section 10.5.
+S3      serious   The check had no test of the spares' supply pins, and the      In layout run spares-1 the slice's spares had no supply
+                  spares are created after the grid.                             connection, because the grid's connection rules skip
+                                                                                 dont_touch cells. The script now joins the islands to the
+                                                                                 supplies before it marks them. The check's ``spare_supply``
+                                                                                 item covers it, with case ``spare_unpowered``.
+S4      minor     dont_touch is not checked, since the final DEF does not        Open. The counts by island and kind in the final layout show
+                  carry it.                                                      that every spare survived.
+S5      minor     The reach is measured to an island's centre, so an island      Item ``spare_spread``: every spare within 6 um of its island's
+                  spread wide would pass.                                        centre, with case ``spare_spread``.
+S6      minor     The island count in the settings is the spare stage's own      The stage now reports how many islands stand on grid sites,
+                  result, so the count check confirms only that the stage        on the core's edge and beside a block, and the specification
+                  ran as before.                                                 gives these figures. The count itself still comes from the
+                                                                                 stage's run on the level's placement.
+S7      minor     The 26 um aim was met on one placement, and the stage          Kept, so that a placement that the plan no longer covers
+                  stops when a placement misses it.                              stops the flow at once. No second placement was tried.
+S8      minor     Every repair step warns that the 90 tie outputs of the         The loads are 8.6 to 12.5 fF against 46 fF allowed. The
+                  slice hold too many pins (RSZ-9918), since they are            warning is expected and left.
+                  dont_touch.
+S9      minor     The floor of two flops an island was held only through         The check now requires two flops in every island whatever
+                  the mix setting.                                               the mix setting gives. No case sets a mix with one flop.
+S10     minor     A spare flop was exempt from the chain check by name only.     A spare flop must take its scan input from a tie cell, with
+                                                                                 case ``spare_flop_chained``.
+S11     note      The top's smaller mix is forced by its area.                   Recorded in the specification, section 10.5: the slice's mix
+                                                                                 over 49 islands would take 2.19%.
+S12     note      With their clock pins tied, the spare flops may no longer     Not tried. The flops stay free of dont_touch.
+                  need to stay free of dont_touch.
+S13     note      A comment in the slice's settings gave the wrong spare         Corrected.
+                  count.
+======  ========  =============================================================  ==============================================================

@@ -212,7 +212,9 @@ Chains      Owner                     Domain   Flops a chain
 84          top                       ring     135
 ==========  ========================  =======  ==================
 
-The chains hold 76,983 flops in all. The top holds the slices'
+The spare flip-flops of both levels (specification, section 10.5) are on
+no chain. Their clock, data and scan inputs are tied low, so they hold no
+state and take no part in shift or capture. The chains hold 76,983 flops in all. The top holds the slices'
 ``scan_in`` and its own ``scan_out`` bits 0 to 79 at 0 while ``scan_en`` is
 0. Shift through every chain of both levels passed on the netlists of run
 signoff-6, and the ``shift`` mode met timing with +123.7 ps setup and
@@ -226,7 +228,10 @@ Two units share one configuration ring by chaining their ring ports:
 ``ring_in_valid`` and ``ring_in_data`` of the second, and the second unit's
 outputs return to the ring master. Both units take the same ``ring_clk``.
 A unit whose ring domain is in reset passes no flit, so the master must wait
-until both units' ring resets are released before it sends. A request carries a unit
+until both units' ring resets are released before it sends. The release
+passes through the two-flop synchronizer, so a flit that reaches a unit on
+the first or second rising edge of ``ring_clk`` after its ``ring_rst_n``
+rises is lost, and the first flit that the unit takes arrives on the third. A request carries a unit
 hop count of the units that it must pass, so the master sends 0 for the
 first unit and 1 for the second. A hub takes a request off when the count
 is 0, and otherwise decrements it and passes it on, and every response is
@@ -239,8 +244,18 @@ It sends a unit's own requests among flits that belong to the other unit,
 requests with a unit hop count of 1 to 15 and responses of either count,
 and requires each such flit to come out exactly once, with a request's
 count decremented and a response unchanged, while the unit's own requests
-are answered as the specification gives. The test does not instantiate two
-units.
+are answered as the specification gives.
+
+The ring pair testbench (``make ring-pair``, run in CI) chains two whole
+units on one ring as described above. Its master reads and writes the
+registers of both units by hop count, gets status 2 for a write to a
+read-only register and status 1 from a unit whose core domain is in reset
+while the other unit answers, and resets one unit's ring domain while a
+transaction is in flight, at each ring edge from the second after the
+request to two edges before its response would leave. The transaction is
+then dropped with no response, and after the release the first access, on the third ring
+edge, reaches both units. The testbench runs on the RTL only, with one
+transaction outstanding at a time and the core and trace domains idle.
 
 9. Known limits
 ===============

@@ -884,6 +884,94 @@ slew at TT is 30.6 ps in the slice and 36.8 ps at the top (run signoff-4), and
 no clock pin of either level exceeds 70 ps at SS in the flow's own report (run
 route-3).
 
+10.5 Spare cells
+----------------
+
+Each level carries islands of spare cells, so that a logic fix found late
+can be made in the metal layers alone. The mix is what a typical late fix in
+this block needs: a saturation or compare on a counter, a gated enable, a
+changed select or one more state bit. Every spare is RVT, and the flip-flops
+are ``SDFHx1_ASAP7_75t_R``, the cell that most of the design's registers use.
+The library has no 2:1 multiplexer, so an ``AO22x1`` with one of the
+inverters forms one. The spares of an island are listed below.
+
+=======================  ==============  =============  =============
+Cell                     Area (um2)      Slice island   Top island
+=======================  ==============  =============  =============
+``SDFHx1_ASAP7_75t_R``   0.3645          2              2
+``NAND2x1_ASAP7_75t_R``  0.0875          2              1
+``NOR2x1_ASAP7_75t_R``   0.0875          2              1
+``INVx1_ASAP7_75t_R``    0.0437          2              2
+``AOI21x1_ASAP7_75t_R``  0.1166          1              1
+``OAI21x1_ASAP7_75t_R``  0.1166          1              1
+``AOI22x1_ASAP7_75t_R``  0.1458          1              0
+``OAI22x1_ASAP7_75t_R``  0.1458          1              0
+``XOR2x2_ASAP7_75t_R``   0.1604          1              1
+``XNOR2x2_ASAP7_75t_R``  0.1604          1              1
+``AO22x1_ASAP7_75t_R``   0.1312          1              1
+``BUFx2_ASAP7_75t_R``    0.0729          2              1
+Spares                                   17             12
+Tie cells                0.0437          3              2
+Island area (um2)                        2.420          1.837
+=======================  ==============  =============  =============
+
+Every register and logic gate of a level (buffers, inverters and clock
+cells aside) must lie within 30 um of an island, measured in x plus y, and
+the spares with their tie cells may take at most 2% of the level's other
+standard-cell area. The islands' sites lie on a staggered grid: rows a pitch
+Py apart, sites a pitch Px apart along a row, and every other row shifted
+by Px/2. On open rows no point is farther than (Px/2 + Py)/2 from a site. A
+site inside a block or register file moves out to the block's edge plus a
+4 um halo, and a site with no register or logic gate within 30 um keeps no
+island, which at the top leaves the islands in the west column, the spine
+and the channel north of slice 2, where the placer puts some of the
+observation gates. The grid's offset was chosen so that at global placement
+no register or logic gate lies more than 26 um from an island, which leaves
+4 um for the moves of legalization, the tree and repair. The figures of
+each level are listed below.
+
+===================================  ==============  ==============
+Figure                               mtu_slice       mtu_top
+===================================  ==============  ==============
+Px by Py (um)                        42 by 24        58 by 20
+Offset from the core's corner (um)   31.5, 0         0, 15
+Farthest point on open rows (um)     22.5            24.5
+Islands                              30              45
+Islands on grid sites                15              18
+Islands pulled onto the core's edge  10              9
+Islands moved out of a block         5               18
+Farthest gate at global placement    23.5 um         24.5 um
+Farthest gate in the final layout    23.3 um         25.5 um
+Spares and tie cells                 510 and 90      540 and 90
+Spare area (um2)                     72.6            82.7
+Other standard cells (um2)           13,114          5,460
+Share                                0.55%           1.51%
+===================================  ==============  ==============
+
+The top's islands stand 18 in the west column, 22 in the spine and 5 in the
+channel north of slice 2. It has 45 islands for two fifths of the slice's
+cell area, because its logic is spread along the 449 um spine and the 65 um
+west column, so its islands hold 12 spares to stay within 2%. The slice's
+mix over those islands would take 1.99%, and 2.19% over the 49 islands that
+an earlier placement gave, which leaves no room for a change in placement. The figures are those of layout run
+spares-2, from the spare stage's report and from the floorplan check of the
+final layouts. The island count depends on where global placement puts the
+logic, so a change ahead of placement can change it, and the floorplan check
+then fails until this plan is brought up to date.
+
+Every spare input is tied low through ``TIELOx1_ASAP7_75t_R`` cells, at most
+16 inputs to a tie cell, and every spare output is left open. The spares
+are placed by the layout flow after global placement, ahead of repair, and
+are legalized with the rest. A spare is named ``spare_ISLAND_KIND_N`` (for
+example ``spare_12_NAND2x1_1``) and its island's tie cells
+``spare_ISLAND_TIE_N``. The logic spares and the tie cells are marked
+dont_touch. The spare flip-flops are not, because a dont_touch flip-flop
+stops the clock tree builder. Spare flip-flops are left out of the scan
+chains, with their scan inputs tied low like the rest. Their clock pins are
+tied too, so timing lists them as unclocked and their inputs as
+unconstrained, and the flat timing check leaves out those pins of cells
+named as spares and no others.
+
 11. Timing
 ==========
 

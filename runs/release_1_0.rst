@@ -57,6 +57,23 @@ mutants killed, all and control     100%, 90%                 96.7%, 90%
 DRC and router violations           0, 0                      0, 0
 ==================================  ========================  ========================
 
+The worst paths of the two reports are listed below, from the slack items
+of each level's report. The run's timing reports, which gave the delays
+along each path, were not kept, so those delays are not given here.
+
+=========  ==========  =========  ========================  ==========================================
+Level      Check       Slack      Startpoint                Endpoint
+=========  ==========  =========  ========================  ==========================================
+mtu_slice  setup, SS   +5.0 ps    ``obs_mask[0]``           ``u_intake.intake_valid$_SDFF_PP0_/D``
+mtu_slice  hold, FF    +2.7 ps    ``obs_addr[329]``         ``u_intake.intake_addr[329]$_DFF_P_/D``
+mtu_top    setup, SS   +6.6 ps    ``obs2_mask[31]``         ``u_slice2/obs_mask[31]``
+mtu_top    hold, FF    +10.9 ps   ``ring_in_data[14]``      ``u_hub_control.u_hold.held_flit[14]$_DFF_P_/D``
+=========  ==========  =========  ========================  ==========================================
+
+Each of the four starts at an input port, so its margin is set by the
+port budget of the specification, section 9.3, against the clock's
+arrival at the registers that the budget is referred to.
+
 The slice's run took 72 minutes and the top's 84, against 32 and 41 in run
 signoff-5. Most of the difference lies in the timing audit behind the
 clocks, exceptions and SDC checks (4,315 s at the slice, 5,028 s at the
