@@ -39,4 +39,7 @@ signoff-5    mtu_slice  whole sign-off   +5.0      0         +2.7   0         0 
 signoff-5    mtu_top    whole sign-off   +6.6      0         +10.9  0         0      SIGNOFF PASS, clean checkout
 signoff-6    mtu_slice  release bars     +5.0      0         +2.7   0         0      SIGNOFF PASS, release 1.0
 signoff-6    mtu_top    release bars     +6.6      0         +10.9  0         0      SIGNOFF PASS, release 1.0
+spares-1     mtu_slice  final layout     +11.8     0         +4.8   767 adj.  n/a    spares without supply connection
+spares-2     mtu_slice  final layout     +11.8     0         +4.8   767 adj.  0      30 spare islands, 0.55% of cells
+spares-2     mtu_top    final layout     +27.5     0         +9.5   1 adj.    0      45 spare islands, 1.51% of cells
 ===========  =========  ===============  ========  ========  =====  ========  =====  ====================================
