@@ -329,7 +329,7 @@ S10     minor     A spare flop was exempt from the chain check by name only.    
                                                                                  case ``spare_flop_chained``.
 S11     note      The top's smaller mix is forced by its area.                   Recorded in the specification, section 10.5: the slice's mix
                                                                                  over 49 islands would take 2.19%.
-S12     note      With their clock pins tied, the spare flops may no longer     Not tried. The flops stay free of dont_touch.
+S12     note      With their clock pins tied, the spare flops may no longer      Not tried. The flops stay free of dont_touch.
                   need to stay free of dont_touch.
 S13     note      A comment in the slice's settings gave the wrong spare         Corrected.
                   count.

@@ -8,6 +8,9 @@ die is 515.376 x 278.640 um. Figures below name the run that gave them, and
 those that rest on the register files' typical-only models are estimates.
 Run signoff-6 is the whole sign-off of both levels with the release bars,
 made by ``make signoff`` on a clean checkout, from which release 1.0 is cut.
+Run signoff-8 is the same for the layouts with spare cells. Both levels
+passed it, but the flat timing missed on the raw core reset (section 9), so
+release 1.1 was not cut from it.
 
 1. Pins
 =======
@@ -74,23 +77,24 @@ the cluster's launch and the slice's capture see the same mean arrival.
 
 The insertion delay from the ``core_clk`` pin to the mean of each slice's
 registers is given below, from the flat timing of the two levels on the
-final netlists and parasitics of run signoff-6. Each figure is the mean over
+final netlists and parasitics of run signoff-8. Each figure is the mean over
 the slice's 17,808 registers of the clock arrival midway between early and
 late, with the grade's derates.
 
 =========  ===========  ===========  ===========  ===========
 Corner     Slice 0      Slice 1      Slice 2      Slice 3
 =========  ===========  ===========  ===========  ===========
-SS         513.5 ps     507.0 ps     513.5 ps     506.9 ps
-FF         327.2 ps     321.2 ps     327.2 ps     321.1 ps
+SS         509.9 ps     504.4 ps     509.9 ps     504.2 ps
+FF         324.5 ps     319.3 ps     324.5 ps     319.1 ps
 =========  ===========  ===========  ===========  ===========
 
-The four slices lie within 6.6 ps of each other at SS. A cluster clock
+The four slices lie within 5.7 ps of each other at SS. A cluster clock
 that arrives later than the slice's mean takes slack from the 405 ps input
 budget, and one that arrives earlier takes it from the hold margin of the
-intake flops. In the flat timing of run signoff-6 the paths from the
-observation pins kept at least +22.9 ps of setup at SS and +17.9 ps of hold
-at FF.
+intake flops. In the flat timing of run signoff-8 at SS the paths into the
+pins of slices 0 to 2 kept at least +23.8 ps of setup, and those into every
+slice's pins at least +44.9 ps of hold. Slice 3's worst pin path at SS is
+the raw reset of section 9.
 
 The trace port is timed against the mean arrival at the top's trace
 registers, and the ring ports against the mean arrival at the top's ring
@@ -260,18 +264,23 @@ transaction outstanding at a time and the core and trace domains idle.
 9. Known limits
 ===============
 
-The figures of run signoff-6 are listed below. Both levels passed sign-off
-under the release bars with nothing open.
+The figures of run signoff-8, the layouts with spare cells, are listed
+below. Both levels passed sign-off under the release bars. The flat timing
+of the two levels misses by 20.2 ps at SS on ``core_rst_n`` from the unit's
+pin to the first stage of slice 3's reset synchronizer, since the top and
+the slice each spend the 740 ps bound of that path alone, so the release
+cut from run signoff-6 stays the current one.
 
 ==================================  ===============================
 Figure                              Value
 ==================================  ===============================
-setup slack, func, SS               +6.6 ps (estimate)
-hold slack, func, FF                +10.9 ps
-setup slack, shift, SS              +123.7 ps
-static drop, VDD / VSS              1.38% / 0.84% (estimate)
-power on the workload at TT         695.8 mW (estimate)
-clock transition at TT              36.8 ps
+setup slack, func, SS               +19.7 ps (estimate)
+hold slack, func, FF                +8.6 ps
+setup slack, shift, SS              +112.7 ps
+static drop, VDD / VSS              1.36% / 0.95% (estimate)
+power on the workload at TT         696.9 mW (estimate)
+clock transition at TT              54.0 ps
+flat timing, func, SS               -20.2 ps setup, +6.3 ps hold
 DRC                                 judged on 292 of 1,456 windows
 ==================================  ===============================
 

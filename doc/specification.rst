@@ -812,8 +812,8 @@ files' typical-only power and is an estimate.
 ==========================================  ======================  ======  ==========
 Figure                                      Value                   Limit   Run
 ==========================================  ======================  ======  ==========
-slice, worst rail                           0.43%                   0.5%    signoff-4
-top, VDD and VSS                            1.38% and 0.84%         1.5%    signoff-4
+slice, worst rail                           0.39%                   0.5%    signoff-8
+top, VDD and VSS                            1.36% and 0.95%         1.5%    signoff-8
 top, at the slices' pins                    0.55% (3.2 to 3.9 mV)           ir-top-3
 top, at the drain buffer's register files   0.31% and 0.32%                 ir-top-3
 ==========================================  ======================  ======  ==========
@@ -837,7 +837,7 @@ through a buffer at the macro, or beside the nearest leaf buffer where that
 lies over 15 um away. After the tree, a tap whose registers' mean arrival
 lies more than 12.5 ps before the mean over all registers gets a buffer ahead
 of it, in at most two rounds, because the registers at the ports must lie
-within 37 ps of that mean. The port skew is 9.3 ps at SS (run signoff-4).
+within 37 ps of that mean. The port skew is 9.4 ps at SS (run signoff-8).
 
 The top's clock pins are on M6 at the west edge. The core clock's trunk runs
 from a root beside its pin to the spine's west end and along the spine,
@@ -880,7 +880,7 @@ The leaf buffers are ``BUFx12f_ASAP7_75t_L`` and the gate copies
 ``ICGx4_ASAP7_75t_L`` at both levels. The tree's buffers stand with their
 middles between an M5 strap of each rail, because the thin rails from a clock
 buffer to the nearest strap dropped the most supply in the slice. The clock
-slew at TT is 30.6 ps in the slice and 36.8 ps at the top (run signoff-4), and
+slew at TT is 29.6 ps in the slice and 54.0 ps at the top (run signoff-8), and
 no clock pin of either level exceeds 70 ps at SS in the flow's own report (run
 route-3).
 
@@ -984,36 +984,36 @@ mode. Maximum transition is 70 ps on clock nets and 160 ps on data nets at
 every corner.
 
 At most 32% of the instances of each level are SLVT cells. As built, 3.2% of
-the slice's and 3.5% of the top's are (run signoff-5).
+the slice's and 8.8% of the top's are (run signoff-8).
 
 Long paths are cut in the RTL, not by exceptions. Every crossing and every
 raw reset input has a ``set_max_delay`` of 0.74 ns with its hold check
 removed. No multicycle or false path is used inside one clock.
 
 The sign-off slacks of each level are listed below, in ps, from run
-signoff-4. Run signoff-5 built both levels again from a clean checkout and
-passed its record check against them. The figures rest on the register
-files' typical-only models and are estimates.
+signoff-8, the release run of release 1.1 with the spare cells. The figures
+rest on the register files' typical-only models and are estimates.
 
 =============================  ==========================  ==========================
 Figure                         mtu_slice                   mtu_top
 =============================  ==========================  ==========================
-setup, func, SS / TT / FF      +5.0 / +84.6 / +117.3       +6.6 / +106.6 / +148.3
-hold, func, SS / TT / FF       +5.7 / +7.4 / +2.7          +23.2 / +21.8 / +10.9
-setup, shift, SS               +197.4                      +123.7
+setup, func, SS / TT / FF      +10.3 / +90.0 / +118.9      +19.7 / +122.4 / +163.4
+hold, func, SS / TT / FF       +7.7 / +9.9 / +4.8          +18.9 / +18.8 / +8.6 
+setup, shift, SS               +201.4                      +112.7
 =============================  ==========================  ==========================
 
 The flat timing of the top, with the slices' netlists and parasitics, is
-listed below in ps (run signoff-5). It rests on the same models and is an
-estimate.
+listed below in ps (run signoff-8). It rests on the same models and is an
+estimate. The setup miss at SS lies on the raw reset ``core_rst_n`` into
+slice 3's reset synchronizer, whose 740 ps bound both levels spend alone.
 
 ==========  ======  ==========  =========
 Mode        Corner  Setup       Hold
 ==========  ======  ==========  =========
-func        SS      +22.9       +18.0
-func        FF      +153.2      +5.9
-shift       SS      +123.1      +18.0
-shift       FF      +437.0      +5.9
+func        SS      -20.2       +6.3
+func        FF      +159.3      +7.0
+shift       SS      +112.6      +6.3
+shift       FF      +432.1      +7.0
 ==========  ======  ==========  =========
 
 12. Sizes
@@ -1035,13 +1035,13 @@ The size of each level as built is listed below.
 =================================  ==========================  ==================================
 Figure                             mtu_slice                   mtu_top
 =================================  ==========================  ==================================
-cells after synthesis              62,375 (run signoff-6)      18,793, slices not counted
-                                                               (run signoff-6)
-instances after placement          78,417 (run signoff-6)      40,428, slices not counted
-                                                               (run signoff-6)
-placed cells at sign-off           82,326 (run signoff-6)      43,217, slices not counted
-                                                               (run signoff-6)
-utilization at sign-off            66.5% (run signoff-6)       72.2% (run signoff-6)
+cells after synthesis              62,375 (run signoff-8)      18,793, slices not counted
+                                                               (run signoff-8)
+instances after placement          79,017 (run signoff-8)      41,215, slices not counted
+                                                               (run signoff-8)
+placed cells at sign-off           83,298 (run signoff-8),     44,448, slices not counted, 630
+                                   600 spare and tie cells     spare and tie cells (run signoff-8)
+utilization at sign-off            66.9% (run signoff-8)       72.3% (run signoff-8)
 =================================  ==========================  ==================================
 
 The outline of each level is listed below, from runs signoff-4 and
@@ -1067,7 +1067,8 @@ follows from the slices and the channels as in section 10.2, and its
 utilization is a result.
 
 The power of each level on the workload at TT is listed below (run
-signoff-4). It rests on the register files' typical-only models and is an
+signoff-4; run signoff-8 gave 149.2 mW for the slice and 696.9 mW for the
+top). It rests on the register files' typical-only models and is an
 estimate.
 
 ==========  ==========  ==============================================

@@ -42,4 +42,7 @@ signoff-6    mtu_top    release bars     +6.6      0         +10.9  0         0 
 spares-1     mtu_slice  final layout     +11.8     0         +4.8   767 adj.  n/a    spares without supply connection
 spares-2     mtu_slice  final layout     +11.8     0         +4.8   767 adj.  0      30 spare islands, 0.55% of cells
 spares-2     mtu_top    final layout     +27.5     0         +9.5   1 adj.    0      45 spare islands, 1.51% of cells
+signoff-7    mtu_slice  release bars     +10.3     0         +4.8   767 adj.  0      SIGNOFF PASS, working tree
+signoff-8    mtu_slice  release bars     +10.3     0         +4.8   767 adj.  0      SIGNOFF PASS, clean checkout
+signoff-8    mtu_top    release bars     +19.7     0         +8.6   1 adj.    0      SIGNOFF PASS; flat timing -20.2 ps
 ===========  =========  ===============  ========  ========  =====  ========  =====  ====================================

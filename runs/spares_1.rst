@@ -65,15 +65,30 @@ figures are from its sign-off run, since that run's flow reports were not
 kept, so the comparison is loose. The spares change no timing path, and
 legalization moved each spare by 2 um at most.
 
-==========  =====================  ==================  ==================
-Level       Figure                 Release 1.0         spares-2 (flow)
-==========  =====================  ==================  ==================
-mtu_slice   setup at SS            +5.0 ps (sign-off)  +11.8 ps
-mtu_slice   hold at FF             +2.7 ps (sign-off)  +4.8 ps
-mtu_top     setup at SS            +6.6 ps (sign-off)  +27.5 ps
-mtu_top     hold at FF             +10.9 ps (sign-off) +9.5 ps
-==========  =====================  ==================  ==================
+=========  ===========  ===================  ===============
+Level      Figure       Release 1.0          spares-2 (flow)
+=========  ===========  ===================  ===============
+mtu_slice  setup at SS  +5.0 ps (sign-off)   +11.8 ps
+mtu_slice  hold at FF   +2.7 ps (sign-off)   +4.8 ps
+mtu_top    setup at SS  +6.6 ps (sign-off)   +27.5 ps
+mtu_top    hold at FF   +10.9 ps (sign-off)  +9.5 ps
+=========  ===========  ===================  ===============
 
 Every repair step warns that the 90 tie outputs of the slice hold too many
 pins (RSZ-9918), since they are dont_touch. Their loads are 8.6 to 12.5 fF
 against 46 fF allowed, so the warning is left.
+
+Run signoff-7
+=============
+
+Before the release run, ``make signoff SIGNOFF_FLAGS=--release`` ran in the
+working tree on the layouts of spares-2 with the top's island count
+corrected (run signoff-7), beside the CI dry run ci-3. The slice ended
+SIGNOFF PASS under the release bars in 80 minutes, with its record check
+still against release 1.0's figures, and its figures were then recorded in
+``runs/signoff.csv``. The top's whole run was stopped so that the release
+run could start, and the top's figures were recorded from partial runs of
+the same layouts (the placement, slack and power checks, and the routing
+check of ci-3). Its timed endpoints, exceptions and maximum delays were
+kept from release 1.0, and the release run's record check found all of them
+within bounds.
