@@ -178,4 +178,20 @@ if {$mode eq "func"} {
     # An asynchronous input has no hold relation to the clock.
     set_false_path -hold -from [get_ports $reset]
   }
+
+  # Raw resets into the slices
+  set slices [get_cells -quiet -filter "ref_name == mtu_slice && is_hierarchical == 0" *]
+  #                     reset       insertion
+  foreach {reset insertion} {core_rst_n  320
+                             ring_rst_n  180} {
+    if {[llength $slices] > 0} {
+      # A slice's timing view checks the reset pin against the slice's clock
+      # pin, so it credits the slice's insertion delay, which a bound that
+      # ignores clock latency must not count. The bound at a hardened slice's
+      # pin is 740 ps less the largest insertion delay of that clock in the
+      # slice's slow view, rounded up. Flat timing holds the path to 740 ps.
+      set_max_delay [expr {740 - $insertion}] -ignore_clock_latency \
+        -from [get_ports $reset] -to [get_pins -of_objects $slices -filter "name == $reset"]
+    }
+  }
 }
