@@ -990,6 +990,15 @@ Long paths are cut in the RTL, not by exceptions. Every crossing and every
 raw reset input has a ``set_max_delay`` of 0.74 ns with its hold check
 removed. No multicycle or false path is used inside one clock.
 
+At the top, the raw resets are bounded at each slice's pin by 0.74 ns less
+the largest insertion delay of that clock in the slice's slow view, rounded
+up: 0.42 ns for ``core_rst_n`` (320 ps against 300.2 ps in the view) and
+0.56 ns for ``ring_rst_n`` (180 ps against 167.0 ps). The slice's timing
+view checks its reset pin against its own clock pin, so the check already
+credits the slice's insertion delay, which a bound that ignores clock
+latency must not count. Flat timing holds the whole path from the unit's
+pin to each synchronizer to 0.74 ns.
+
 The sign-off slacks of each level are listed below, in ps, from run
 signoff-8, the release run of release 1.1 with the spare cells. The figures
 rest on the register files' typical-only models and are estimates.

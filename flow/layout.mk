@@ -77,9 +77,11 @@ $(1)_DIR      := build/$(1)/layout
 $(1)_RESULTS  := build/$(1)/layout/results/asap7/$(1)/base
 $(1)_STAMPS   := build/$(1)/layout/stamps
 $(1)_CONFIG   := flow/$(1)/config.mk
-# The views of the blocks that a level places count as settings of every
-# stage, since placement, the tree's balance and repair time them.
-$(1)_SETTINGS := $$($(1)_CONFIG) flow/layout.mk $$(LAYOUT_BLOCKS_$(1))
+# The views of the blocks that a level places and the constraints count as
+# settings of every stage, since placement, the tree's balance and repair
+# time them.
+$(1)_SETTINGS := $$($(1)_CONFIG) flow/layout.mk $$(LAYOUT_BLOCKS_$(1)) \
+                 $$(LAYOUT_SDC_$(1)) flow/grade.tcl
 $(1)_ORFS      = $$(call need_tool,PNR_EXE)timeout $(LAYOUT_TIMEOUT) $$(MAKE) --no-print-directory -f $$(FLOW_HOME)/Makefile \
                  DESIGN_CONFIG=$$(abspath $$($(1)_CONFIG)) \
                  WORK_HOME=$$(abspath $$($(1)_DIR)) \
