@@ -194,13 +194,13 @@ CI_BY_LEVEL := layout-check route xcheck scan-shift vt-share utilization equiv e
 # Steps of each lane in order. A target that CI_EXTRA gains and no list
 # names runs at the end of the layout lane, after both layouts.
 CI_RTL_TARGETS    := xcheck-mtu_slice xcheck-mtu_top xcheck-cases ring-pair bench-cases \
-                     vt-share-cases flat-timing-cases equiv-cases-mtu_slice equiv-cases-mtu_top
+                     vt-share-cases flat-timing-cases reset-bounds-cases equiv-cases-mtu_slice equiv-cases-mtu_top
 CI_LAYOUT_STEPS   := synth-mtu_slice placed-mtu_slice route-mtu_slice views final-mtu_slice \
                      synth-mtu_top placed-mtu_top route-mtu_top final-mtu_top
 CI_LAYOUT_TARGETS := layout-check-mtu_slice layout-check-mtu_top scan-shift-mtu_slice scan-shift-mtu_top \
                      scan-shift-cases vt-share-mtu_slice vt-share-mtu_top channels channels-cases \
                      utilization-mtu_slice utilization-mtu_top utilization-cases trunk-report-cases \
-                     layout-check-cases equiv-mtu_slice equiv-mtu_top
+                     layout-check-cases reset-bounds equiv-mtu_slice equiv-mtu_top
 
 ci_unique   = $(if $(1),$(firstword $(1)) $(call ci_unique,$(filter-out $(firstword $(1)),$(1))))
 ci_targets  = $(call ci_unique,$(foreach target,$(CI_EXTRA),\
@@ -234,6 +234,7 @@ ci_needs_vt-share-mtu_slice       := placed-mtu_slice
 ci_needs_vt-share-mtu_top         := placed-mtu_top
 ci_needs_channels                 := placed-mtu_top
 ci_needs_channels-cases           := views
+ci_needs_reset-bounds             := views
 ci_needs_utilization-mtu_slice    := layout-check-mtu_slice
 ci_needs_utilization-mtu_top      := layout-check-mtu_top
 ci_needs_equiv-mtu_slice          := final-mtu_slice

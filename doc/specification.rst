@@ -991,13 +991,18 @@ raw reset input has a ``set_max_delay`` of 0.74 ns with its hold check
 removed. No multicycle or false path is used inside one clock.
 
 At the top, the raw resets are bounded at each slice's pin by 0.74 ns less
-the largest insertion delay of that clock in the slice's slow view, rounded
-up: 0.42 ns for ``core_rst_n`` (320 ps against 300.2 ps in the view) and
-0.56 ns for ``ring_rst_n`` (180 ps against 167.0 ps). The slice's timing
-view checks its reset pin against its own clock pin, so the check already
-credits the slice's insertion delay, which a bound that ignores clock
-latency must not count. Flat timing holds the whole path from the unit's
-pin to each synchronizer to 0.74 ns.
+an allowance for the slice's insertion delay: 0.42 ns for ``core_rst_n`` and
+0.56 ns for ``ring_rst_n``. The slice's timing view checks its reset pin
+against its own clock pin, so the check already credits the slice's
+insertion delay, which a bound that ignores clock latency must not count.
+Each allowance is the largest rising-edge insertion delay of that clock in
+the slice's slow view, plus the slow corner's late derate of 10% on the
+slice's own path and setup, which the view gives at nominal delay, rounded
+up to 20 ps. With the view of run signoff-8 that is 300.2 + 12.8 ps for
+``core_clk`` (320 ps allowed) and 167.0 + 12.7 ps for ``ring_clk`` (180 ps
+allowed). The check ``reset-bounds`` holds the allowances to the view, and
+flat timing holds the whole path from the unit's pin to each synchronizer
+to 0.74 ns.
 
 The sign-off slacks of each level are listed below, in ps, from run
 signoff-8, the release run of release 1.1 with the spare cells. The figures

@@ -12,10 +12,11 @@ need_definition = $(if $($(1)),,$(error checks: $(1) is not defined))
 
 .PHONY: checks check-cases xcheck xcheck-cases scan-shift scan-shift-cases vt-share vt-share-cases
 
-checks:      xcheck scan-shift vt-share channels utilization
-check-cases: xcheck-cases scan-shift-cases vt-share-cases channels-cases utilization-cases flat-timing-cases
+checks:      xcheck scan-shift vt-share channels utilization reset-bounds
+check-cases: xcheck-cases scan-shift-cases vt-share-cases channels-cases utilization-cases flat-timing-cases \
+             reset-bounds-cases
 
-CI_EXTRA += xcheck xcheck-cases scan-shift scan-shift-cases vt-share vt-share-cases
+CI_EXTRA += xcheck xcheck-cases scan-shift scan-shift-cases vt-share vt-share-cases reset-bounds reset-bounds-cases
 
 # A case passes when its check ends as the case expects. $(1) case name,
 # $(2) log, $(3) pass or fail, $(4) text that the final line must hold.
@@ -262,6 +263,39 @@ utilization-cases:
 	  $(call case_verdict,$$name,$(call check_log,mtu_slice,$(utilization_work),case_$$name),$$result,$$pattern); \
 	done; \
 	$(call cases_summary,utilization-cases)
+
+# ============================================================================
+# Raw reset bounds at the slices' pins
+# ============================================================================
+# The top's bound at each slice's reset pin counts on the slice's insertion
+# delay, so the figures in the top's constraints are held to the slice's slow
+# view, with the slow corner's late derate on the slice's own path.
+RESET_BOUND_SDC    := flow/constraints/mtu_top.sdc
+RESET_BOUND_VIEW   ?= build/mtu_slice/layout/abstract/mtu_slice_slow.lib
+RESET_BOUND_RESETS := core_rst_n:core_clk ring_rst_n:ring_clk
+RESET_BOUND_DERATE := 1.10
+RESET_BOUND_CASES  := $(sort $(wildcard tests/cases/reset_bounds/*.lib))
+reset_bounds_run    = $(CHECK_PYTHON) scripts/reset_bounds.py --sdc $(RESET_BOUND_SDC) --view $(1) \
+                      $(addprefix --reset ,$(RESET_BOUND_RESETS)) --derate $(RESET_BOUND_DERATE)
+
+.PHONY: reset-bounds reset-bounds-cases
+
+reset-bounds:
+	$(call reset_bounds_run,$(RESET_BOUND_VIEW))
+
+# Each case is a small view whose header says whether it passes.
+reset-bounds-cases:
+	@passed=0; failed=0; \
+	mkdir -p $(CHECK_WORK)/reset-bounds-cases; \
+	for case in $(RESET_BOUND_CASES); do \
+	  name=$$(basename $$case .lib); \
+	  expect=$$(sed -n 's/^ \* expect: //p' $$case); \
+	  pattern=$$(sed -n 's/^ \* fails: //p' $$case); \
+	  log=$(CHECK_WORK)/reset-bounds-cases/$$name.log; \
+	  $(call reset_bounds_run,$$case) > $$log 2>&1; \
+	  $(call case_verdict,$$name,$$log,$$expect,$$pattern); \
+	done; \
+	$(call cases_summary,reset-bounds-cases)
 
 # ============================================================================
 # Flat timing across the hierarchy

@@ -188,8 +188,9 @@ if {$mode eq "func"} {
       # A slice's timing view checks the reset pin against the slice's clock
       # pin, so it credits the slice's insertion delay, which a bound that
       # ignores clock latency must not count. The bound at a hardened slice's
-      # pin is 740 ps less the largest insertion delay of that clock in the
-      # slice's slow view, rounded up. Flat timing holds the path to 740 ps.
+      # pin is 740 ps less the largest rising insertion delay of that clock
+      # in the slice's slow view, with room for the late derate on the
+      # slice's own path. Flat timing holds the whole path to 740 ps.
       set_max_delay [expr {740 - $insertion}] -ignore_clock_latency \
         -from [get_ports $reset] -to [get_pins -of_objects $slices -filter "name == $reset"]
     }

@@ -1,0 +1,42 @@
+/* ----------------------------------------------------------------------------
+ * core_reset_unchecked.lib  core reset pin without a setup check
+ * ----------------------------------------------------------------------------
+ * expect: fail
+ * fails: no setup check against core_clk
+ */
+library ("mtu_slice_case") {
+  cell ("mtu_slice") {
+    pin ("core_clk") {
+      direction : input;
+      clock : true;
+      timing () {
+        related_pin : "core_clk";
+        timing_type : max_clock_tree_path;
+        cell_rise (scalar) { values ("290.0"); }
+        cell_fall (scalar) { values ("290.0"); }
+      }
+    }
+    pin ("ring_clk") {
+      direction : input;
+      clock : true;
+      timing () {
+        related_pin : "ring_clk";
+        timing_type : max_clock_tree_path;
+        cell_rise (scalar) { values ("160.0"); }
+        cell_fall (scalar) { values ("160.0"); }
+      }
+    }
+    pin ("core_rst_n") {
+      direction : input;
+    }
+    pin ("ring_rst_n") {
+      direction : input;
+      timing () {
+        related_pin : "ring_clk";
+        timing_type : setup_rising;
+        rise_constraint (scalar) { values ("-80.0"); }
+        fall_constraint (scalar) { values ("-80.0"); }
+      }
+    }
+  }
+}
