@@ -17,10 +17,10 @@ mtu_top,bench_classified_lanes_per_cycle,16
 mtu_top,cell_area_um2,5565.5
 mtu_top,core_area_um2,141894
 mtu_top,die_area_um2,143604
-mtu_top,excepted_endpoints,852
+mtu_top,excepted_endpoints,860
 mtu_top,exceptions,8
 mtu_top,hold_slack_ns,0.010136
-mtu_top,max_delays_ns,0.74
+mtu_top,max_delays_ns,1.72
 mtu_top,period_ns,0.7407
 mtu_top,power_mw,695.819
 mtu_top,setup_slack_ns,0.019367

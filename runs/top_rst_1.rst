@@ -18,27 +18,33 @@ the same path to slice 3's pin as follows.
    230.1   slack (MET)
 
 The view checks ``core_rst_n`` against the slice's clock pin. Its setup
-value (-200.9 ps here, -210.7 to -241.6 ps over the table) is the slice's
-own path of 44.4 ps plus 11 ps of setup, less the insertion delay of
-``core_clk`` to the synchronizer. A bound that ignores clock latency must
-not count that insertion delay, but through the view the top gained about
-255 ps from it. The top's repair therefore left the path as a chain of
-twelve small buffers over about 320 um, at 704.8 ps to the pin.
+value (-171.8 to -241.6 ps over the table, -200.9 ps at this path's slews)
+is the slice's own path (40.4 ps at nominal delay, 44.4 ps under the flat
+timing's derate) plus 11 ps of setup, less the insertion delay of
+``core_clk`` to the synchronizer (252.3 ps). A bound that ignores clock
+latency must not count that insertion delay, but through the view the top
+was credited with it. The top's repair therefore left the path as a chain
+of twelve small buffers over some 320 um between the pins, at 704.8 ps to
+the pin.
 
 Fix
 ===
 
 The top's constraints now also bound each raw reset from its pin to each
-hardened slice's pin, by 740 ps less the largest insertion delay of that
-clock in the slice's slow view, rounded up (``core_clk`` 300.2 ps, bound
-420 ps; ``ring_clk`` 167.0 ps, bound 560 ps). Through the view's setup
-value, the check at the pin then holds the whole path to at most 740 ps
-whenever the slice's insertion delay to the synchronizer stays below that
-figure. The bound applies only where the slices are hardened, so the flat
-timing check, which reads the same constraints with the slices' netlists,
-still holds the whole path to 740 ps. Read on the layout of signoff-8, the
-new bound gave -89.9 ps at slice 3's ``core_rst_n`` pin, so the top's
-repair now sees the path.
+hardened slice's pin, by 740 ps less an allowance for the slice's insertion
+delay: the largest rising-edge insertion delay of that clock in the slice's
+slow view plus the slow corner's 10% late derate on the slice's own path
+and setup, rounded up to 20 ps (``core_clk`` 300.2 + 12.8 ps, 320 ps
+allowed, bound 420 ps; ``ring_clk`` 167.0 + 12.7 ps, 180 ps allowed, bound
+560 ps). Through the view's setup value, the check at the pin then holds
+the whole path to at most 740 ps while the view's insertion delay stays
+within the allowance, and the new check ``reset-bounds`` fails when it does
+not (it fails on three small views of its own in ``tests/cases``). The
+bound applies only where the slices are hardened, so the flat timing check,
+which reads the same constraints with the slices' netlists, still holds the
+whole path to 740 ps. Read on the layout of signoff-8, the new bound gave
+-89.9 ps at slice 3's ``core_rst_n`` pin, so the top's repair now sees the
+path.
 
 The first layout with the change reran synthesis and the stages from the
 clock tree on, but not the placement, whose stages read the constraints
@@ -78,7 +84,10 @@ flat setup slack, shift, SS            +112.6        +137.0
 
 No reset path is among the 20 worst of the flat check's path delay group at
 SS, whose last lies at +186.6 ps. The other checks of the sign-off command
-were not run on this layout; the release run signoff-9 runs them all. The
-bound at the pin rests on the slice's insertion delay as its slow view of
-this layout gives it. A slice laid out again with a longer tree would need
-new figures, and only the flat timing check would show it.
+were not run on this layout; the release run runs them all. The sign-off
+command's record check compares the count of exceptions, the endpoints
+they cover and the sum of the distinct ``set_max_delay`` values exactly or
+within 2%, so the top's rows of ``runs/signoff.csv`` were set by hand to 8
+exceptions, 860 endpoints and 1.72 ns, as the new bound adds one
+exception over the four slices' pins of each reset. That was worked out
+from how the command counts them, not measured before the release run.
