@@ -324,7 +324,7 @@ S8      minor     Every repair step warns that the 90 tie outputs of the        
                   slice hold too many pins (RSZ-9918), since they are            warning is expected and left.
                   dont_touch.
 S9      minor     The floor of two flops an island was held only through         The check now requires two flops in every island whatever
-                  the mix setting.                                               the mix setting gives. No case sets a mix with one flop.
+                  the mix setting.                                               the mix setting gives, with case ``spare_one_flop``.
 S10     minor     A spare flop was exempt from the chain check by name only.     A spare flop must take its scan input from a tie cell, with
                                                                                  case ``spare_flop_chained``.
 S11     note      The top's smaller mix is forced by its area.                   Recorded in the specification, section 10.5: the slice's mix
@@ -334,3 +334,43 @@ S12     note      With their clock pins tied, the spare flops may no longer     
 S13     note      A comment in the slice's settings gave the wrong spare         Corrected.
                   count.
 ======  ========  =============================================================  ==============================================================
+
+7. Raw reset bound at the slices' pins
+======================================
+
+The bound on the raw resets at the slices' pins (specification, section 11)
+was read against the requirements by an engineer who had no part in it,
+before the release run. The reading used the slice's timing views and the
+reports of runs signoff-8 and top-rst-1, and ran nothing. The findings and
+what covers each are listed below.
+
+======  ========  =============================================================  ==============================================================
+Id      Severity  Finding                                                        Fix and coverage
+======  ========  =============================================================  ==============================================================
+T1      serious   The record check compares the exception count and the          The top's rows were set to 8 exceptions, 860 endpoints and
+                  covered endpoints within 0.02 and the sum of the distinct      1.72 ns before the release run, from how the command counts
+                  ``set_max_delay`` values within 2%. The new bound moves all    them. The record check of the release run covers it.
+                  three, so a release run would fail with the old rows.
+T2      minor     The rule left out that the view gives the slice's own path     The allowance adds the slow corner's late derate of 10% on
+                  at nominal delay while flat timing derates it (about 4 ps).    the slice's own path and setup. Check ``reset-bounds``.
+T3      minor     The allowances are figures in the constraints, and nothing     Check ``reset-bounds`` holds them to the slice's slow view in
+                  compared them with the view, so a longer slice tree would      ``make signoff`` and CI, with cases ``core_insertion_long``,
+                  show only in flat timing.                                      ``ring_own_path_long`` and ``core_reset_unchecked``.
+T4      minor     "Largest insertion delay" was ambiguous: the view's falling    The specification names the rising edge, the derate and the
+                  tables reach 317.0 ps and 182.6 ps, and the rounding was       rounding to 20 ps, with the figures of run signoff-8. The
+                  not given.                                                     check reads the rising tables only (case ``good``).
+T5      minor     The run record gave a wrong range for the view's setup         Corrected in the record of run top-rst-1.
+                  values, and a derated own path beside nominal figures.
+T6      minor     The flat timing paragraph of section 11 still said that        Rewritten with the figures of the release run.
+                  both levels spend the bound alone.
+T7      minor     Synthesis warns that the filter on ``ref_name`` may match      Synthesis builds to a fixed period and applies no bound. In
+                  other cells in its netlist.                                    layout and sign-off the slices are macros and the filter
+                                                                                 finds the four of them. The top's repair acted on the path
+                                                                                 in run top-rst-1.
+======  ========  =============================================================  ==============================================================
+
+The reading found the bound safe at TT and FF, where the credit is
+smaller, on the ring reset, at the top's own synchronizers, on the
+mirrored slices and in ``shift``. It did not check the unit's own timing
+view, whose reset check credits the unit's insertion delay in the same
+way. The integration notes now say so.

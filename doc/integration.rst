@@ -127,6 +127,14 @@ ring     the ring transport returns to idle and drops any transaction in
 
 No port accepts a transfer while the logic behind it is in reset.
 
+Inside the unit, the raw ``core_rst_n`` and ``ring_rst_n`` reach the first
+stage of every reset synchronizer within 740 ps of the pin, with clock
+latency not counted. The unit's Liberty view checks both resets against the
+unit's own clock pins, so its setup value for a reset already credits the
+unit's insertion delay to its synchronizers. A chip that bounds its raw
+resets without clock latency must therefore lower its bound at the unit's
+pins by that insertion delay, as the top does at the slices' pins.
+
 4. Port budgets
 ===============
 
