@@ -349,7 +349,7 @@ Id      Severity  Finding                                                       
 ======  ========  =============================================================  ==============================================================
 T1      serious   The record check compares the exception count and the          The top's rows were set to 8 exceptions, 860 endpoints and
                   covered endpoints within 0.02 and the sum of the distinct      1.72 ns before the release run, from how the command counts
-                  ``set_max_delay`` values within 2%. The new bound moves all    them. The record check of the release run covers it.
+                  ``set_max_delay`` values within 2%. The new bound moves all    them. The record check of release run signoff-9 passed.
                   three, so a release run would fail with the old rows.
 T2      minor     The rule left out that the view gives the slice's own path     The allowance adds the slow corner's late derate of 10% on
                   at nominal delay while flat timing derates it (about 4 ps).    the slice's own path and setup. Check ``reset-bounds``.

@@ -8,9 +8,10 @@ die is 515.376 x 278.640 um. Figures below name the run that gave them, and
 those that rest on the register files' typical-only models are estimates.
 Run signoff-6 is the whole sign-off of both levels with the release bars,
 made by ``make signoff`` on a clean checkout, from which release 1.0 is cut.
-Run signoff-8 is the same for the layouts with spare cells. Both levels
-passed it, but the flat timing missed on the raw core reset (section 9), so
-release 1.1 was not cut from it.
+Run signoff-9 is the same for the layouts with spare cells, from which
+release 1.1 is cut. An earlier run of the spare layouts (signoff-8) passed
+both levels, but its flat timing missed on the raw core reset, which the
+bound of section 3 now covers.
 
 1. Pins
 =======
@@ -77,24 +78,23 @@ the cluster's launch and the slice's capture see the same mean arrival.
 
 The insertion delay from the ``core_clk`` pin to the mean of each slice's
 registers is given below, from the flat timing of the two levels on the
-final netlists and parasitics of run signoff-8. Each figure is the mean over
+final netlists and parasitics of run signoff-9. Each figure is the mean over
 the slice's 17,808 registers of the clock arrival midway between early and
 late, with the grade's derates.
 
 =========  ===========  ===========  ===========  ===========
 Corner     Slice 0      Slice 1      Slice 2      Slice 3
 =========  ===========  ===========  ===========  ===========
-SS         509.9 ps     504.4 ps     509.9 ps     504.2 ps
-FF         324.5 ps     319.3 ps     324.5 ps     319.1 ps
+SS         507.7 ps     499.3 ps     507.7 ps     499.4 ps
+FF         322.3 ps     314.8 ps     322.3 ps     314.9 ps
 =========  ===========  ===========  ===========  ===========
 
-The four slices lie within 5.7 ps of each other at SS. A cluster clock
+The four slices lie within 8.4 ps of each other at SS. A cluster clock
 that arrives later than the slice's mean takes slack from the 405 ps input
 budget, and one that arrives earlier takes it from the hold margin of the
-intake flops. In the flat timing of run signoff-8 at SS the paths into the
-pins of slices 0 to 2 kept at least +23.8 ps of setup, and those into every
-slice's pins at least +44.9 ps of hold. Slice 3's worst pin path at SS is
-the raw reset of section 9.
+intake flops. In the flat timing of run signoff-9 at SS the paths into
+every slice's pins kept at least +26.4 ps of setup and at least +44.4 ps of
+hold.
 
 The trace port is timed against the mean arrival at the top's trace
 registers, and the ring ports against the mean arrival at the top's ring
@@ -272,23 +272,20 @@ transaction outstanding at a time and the core and trace domains idle.
 9. Known limits
 ===============
 
-The figures of run signoff-8, the layouts with spare cells, are listed
-below. Both levels passed sign-off under the release bars. The flat timing
-of the two levels misses by 20.2 ps at SS on ``core_rst_n`` from the unit's
-pin to the first stage of slice 3's reset synchronizer, since the top and
-the slice each spend the 740 ps bound of that path alone, so the release
-cut from run signoff-6 stays the current one.
+The figures of run signoff-9, the release run of release 1.1 with spare
+cells, are listed below. Both levels passed sign-off under the release bars
+and every own check passed.
 
 ==================================  ===============================
 Figure                              Value
 ==================================  ===============================
-setup slack, func, SS               +19.7 ps (estimate)
-hold slack, func, FF                +8.6 ps
-setup slack, shift, SS              +112.7 ps
-static drop, VDD / VSS              1.36% / 0.95% (estimate)
-power on the workload at TT         696.9 mW (estimate)
-clock transition at TT              54.0 ps
-flat timing, func, SS               -20.2 ps setup, +6.3 ps hold
+setup slack, func, SS               +19.4 ps (estimate)
+hold slack, func, FF                +10.1 ps
+setup slack, shift, SS              +137.0 ps
+static drop, VDD / VSS              1.33% / 0.76% (estimate)
+power on the workload at TT         696.7 mW (estimate)
+clock transition at TT              49.2 ps
+flat timing, func, SS               +26.4 ps setup, +15.8 ps hold
 DRC                                 judged on 292 of 1,456 windows
 ==================================  ===============================
 

@@ -812,8 +812,8 @@ files' typical-only power and is an estimate.
 ==========================================  ======================  ======  ==========
 Figure                                      Value                   Limit   Run
 ==========================================  ======================  ======  ==========
-slice, worst rail                           0.39%                   0.5%    signoff-8
-top, VDD and VSS                            1.36% and 0.95%         1.5%    signoff-8
+slice, worst rail                           0.39%                   0.5%    signoff-9
+top, VDD and VSS                            1.33% and 0.76%         1.5%    signoff-9
 top, at the slices' pins                    0.55% (3.2 to 3.9 mV)           ir-top-3
 top, at the drain buffer's register files   0.31% and 0.32%                 ir-top-3
 ==========================================  ======================  ======  ==========
@@ -837,7 +837,7 @@ through a buffer at the macro, or beside the nearest leaf buffer where that
 lies over 15 um away. After the tree, a tap whose registers' mean arrival
 lies more than 12.5 ps before the mean over all registers gets a buffer ahead
 of it, in at most two rounds, because the registers at the ports must lie
-within 37 ps of that mean. The port skew is 9.4 ps at SS (run signoff-8).
+within 37 ps of that mean. The port skew is 9.4 ps at SS (run signoff-9).
 
 The top's clock pins are on M6 at the west edge. The core clock's trunk runs
 from a root beside its pin to the spine's west end and along the spine,
@@ -880,7 +880,7 @@ The leaf buffers are ``BUFx12f_ASAP7_75t_L`` and the gate copies
 ``ICGx4_ASAP7_75t_L`` at both levels. The tree's buffers stand with their
 middles between an M5 strap of each rail, because the thin rails from a clock
 buffer to the nearest strap dropped the most supply in the slice. The clock
-slew at TT is 29.6 ps in the slice and 54.0 ps at the top (run signoff-8), and
+slew at TT is 29.6 ps in the slice and 49.2 ps at the top (run signoff-9), and
 no clock pin of either level exceeds 70 ps at SS in the flow's own report (run
 route-3).
 
@@ -936,28 +936,31 @@ Figure                               mtu_slice       mtu_top
 Px by Py (um)                        42 by 24        58 by 20
 Offset from the core's corner (um)   31.5, 0         0, 15
 Farthest point on open rows (um)     22.5            24.5
-Islands                              30              45
+Islands                              30              46
 Islands on grid sites                15              18
-Islands pulled onto the core's edge  10              9
+Islands pulled onto the core's edge  10              10
 Islands moved out of a block         5               18
 Farthest gate at global placement    23.5 um         24.5 um
-Farthest gate in the final layout    23.3 um         25.5 um
-Spares and tie cells                 510 and 90      540 and 90
-Spare area (um2)                     72.6            82.7
-Other standard cells (um2)           13,114          5,460
-Share                                0.55%           1.51%
+Farthest gate in the final layout    23.3 um         25.1 um
+Spares and tie cells                 510 and 90      552 and 92
+Spare area (um2)                     72.6            84.5
+Other standard cells (um2)           13,114          5,416
+Share                                0.55%           1.56%
 ===================================  ==============  ==============
 
-The top's islands stand 18 in the west column, 22 in the spine and 5 in the
-channel north of slice 2. It has 45 islands for two fifths of the slice's
+The top's islands stand 18 in the west column, 22 in the spine and 6 in the
+channel north of slice 2. It has 46 islands for two fifths of the slice's
 cell area, because its logic is spread along the 449 um spine and the 65 um
 west column, so its islands hold 12 spares to stay within 2%. The slice's
-mix over those islands would take 1.99%, and 2.19% over the 49 islands that
-an earlier placement gave, which leaves no room for a change in placement. The figures are those of layout run
-spares-2, from the spare stage's report and from the floorplan check of the
-final layouts. The island count depends on where global placement puts the
-logic, so a change ahead of placement can change it, and the floorplan check
-then fails until this plan is brought up to date.
+mix over those islands would take 2.06%, and 2.19% over the 49 islands that
+an earlier placement gave, which leaves no room for a change in placement.
+The slice's figures are those of layout run spares-2 and the top's those of
+run signoff-9, from the spare stage's report and from the floorplan check of
+the final layouts. The island count depends on where global placement puts
+the logic, so a change ahead of placement can change it, and the floorplan
+check then fails until this plan is brought up to date. The top had 45
+islands in run signoff-8, before the bound on the raw resets at the slices'
+pins moved its placement.
 
 Every spare input is tied low through ``TIELOx1_ASAP7_75t_R`` cells, at most
 16 inputs to a tie cell, and every spare output is left open. The spares
@@ -984,7 +987,7 @@ mode. Maximum transition is 70 ps on clock nets and 160 ps on data nets at
 every corner.
 
 At most 32% of the instances of each level are SLVT cells. As built, 3.2% of
-the slice's and 8.8% of the top's are (run signoff-8).
+the slice's and 4.4% of the top's are (run signoff-9).
 
 Long paths are cut in the RTL, not by exceptions. Every crossing and every
 raw reset input has a ``set_max_delay`` of 0.74 ns with its hold check
@@ -998,36 +1001,37 @@ insertion delay, which a bound that ignores clock latency must not count.
 Each allowance is the largest rising-edge insertion delay of that clock in
 the slice's slow view, plus the slow corner's late derate of 10% on the
 slice's own path and setup, which the view gives at nominal delay, rounded
-up to 20 ps. With the view of run signoff-8 that is 300.2 + 12.8 ps for
+up to 20 ps. With the view of run signoff-9 that is 300.2 + 12.8 ps for
 ``core_clk`` (320 ps allowed) and 167.0 + 12.7 ps for ``ring_clk`` (180 ps
 allowed). The check ``reset-bounds`` holds the allowances to the view, and
 flat timing holds the whole path from the unit's pin to each synchronizer
 to 0.74 ns.
 
 The sign-off slacks of each level are listed below, in ps, from run
-signoff-8, the release run of release 1.1 with the spare cells. The figures
-rest on the register files' typical-only models and are estimates.
+signoff-9, the release run of release 1.1. The figures rest on the register
+files' typical-only models and are estimates.
 
 =============================  ==========================  ==========================
 Figure                         mtu_slice                   mtu_top
 =============================  ==========================  ==========================
-setup, func, SS / TT / FF      +10.3 / +90.0 / +118.9      +19.7 / +122.4 / +163.4
-hold, func, SS / TT / FF       +7.7 / +9.9 / +4.8          +18.9 / +18.8 / +8.6 
-setup, shift, SS               +201.4                      +112.7
+setup, func, SS / TT / FF      +10.3 / +90.0 / +118.9      +19.4 / +122.4 / +162.9
+hold, func, SS / TT / FF       +7.7 / +9.9 / +4.8          +20.1 / +21.3 / +10.1
+setup, shift, SS               +201.4                      +137.0
 =============================  ==========================  ==========================
 
 The flat timing of the top, with the slices' netlists and parasitics, is
-listed below in ps (run signoff-8). It rests on the same models and is an
-estimate. The setup miss at SS lies on the raw reset ``core_rst_n`` into
-slice 3's reset synchronizer, whose 740 ps bound both levels spend alone.
+listed below in ps (run signoff-9). It rests on the same models and is an
+estimate. In run signoff-8, before the bound at the slices' pins, the raw
+reset ``core_rst_n`` into slice 3's reset synchronizer missed by 20.2 ps at
+SS.
 
 ==========  ======  ==========  =========
 Mode        Corner  Setup       Hold
 ==========  ======  ==========  =========
-func        SS      -20.2       +6.3
-func        FF      +159.3      +7.0
-shift       SS      +112.6      +6.3
-shift       FF      +432.1      +7.0
+func        SS      +26.4       +15.8
+func        FF      +161.9      +7.0
+shift       SS      +137.0      +15.8
+shift       FF      +436.3      +7.0
 ==========  ======  ==========  =========
 
 12. Sizes
@@ -1049,13 +1053,13 @@ The size of each level as built is listed below.
 =================================  ==========================  ==================================
 Figure                             mtu_slice                   mtu_top
 =================================  ==========================  ==================================
-cells after synthesis              62,375 (run signoff-8)      18,793, slices not counted
-                                                               (run signoff-8)
-instances after placement          79,017 (run signoff-8)      41,215, slices not counted
-                                                               (run signoff-8)
-placed cells at sign-off           83,298 (run signoff-8),     44,448, slices not counted, 630
-                                   600 spare and tie cells     spare and tie cells (run signoff-8)
-utilization at sign-off            66.9% (run signoff-8)       72.3% (run signoff-8)
+cells after synthesis              62,375 (run signoff-9)      18,793, slices not counted
+                                                               (run signoff-9)
+instances after placement          79,017 (run signoff-9)      41,268, slices not counted
+                                                               (run signoff-9)
+placed cells at sign-off           83,298 (run signoff-9),     44,117, slices not counted, 644
+                                   600 spare and tie cells     spare and tie cells (run signoff-9)
+utilization at sign-off            66.9% (run signoff-9)       72.2% (run signoff-9)
 =================================  ==========================  ==================================
 
 The outline of each level is listed below, from runs signoff-4 and
@@ -1081,7 +1085,7 @@ follows from the slices and the channels as in section 10.2, and its
 utilization is a result.
 
 The power of each level on the workload at TT is listed below (run
-signoff-4; run signoff-8 gave 149.2 mW for the slice and 696.9 mW for the
+signoff-4; run signoff-9 gave 149.2 mW for the slice and 696.7 mW for the
 top). It rests on the register files' typical-only models and is an
 estimate.
 

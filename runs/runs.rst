@@ -46,4 +46,6 @@ signoff-7    mtu_slice  release bars     +10.3     0         +4.8   767 adj.  0 
 signoff-8    mtu_slice  release bars     +10.3     0         +4.8   767 adj.  0      SIGNOFF PASS, clean checkout
 signoff-8    mtu_top    release bars     +19.7     0         +8.6   1 adj.    0      SIGNOFF PASS; flat timing -20.2 ps
 top-rst-1    mtu_top    slack alone      +19.4     0         +10.1  1 adj.    0      reset bound at slice pins; flat +26.4
+signoff-9    mtu_slice  release bars     +10.3     0         +4.8   767 adj.  0      SIGNOFF PASS, release 1.1
+signoff-9    mtu_top    release bars     +19.4     0         +10.1  1 adj.    0      SIGNOFF PASS, release 1.1, flat +26.4
 ===========  =========  ===============  ========  ========  =====  ========  =====  ====================================
