@@ -288,3 +288,24 @@ does not change.
 While the layouts were built, the lanes asked for up to 16 threads of the
 machine's 15 cores, beside the whole sign-off run. The memory of the
 sign-off runs was not logged, and no step failed for want of memory.
+
+Run ci-4
+========
+
+Run ci-4 was a dry run of ``.ci/run`` on a clean clone of commit 1b1292b,
+the release 1.1 record, on an otherwise idle machine. It added the
+``reset-bounds`` check to the layout lane and its cases to the rtl lane.
+
+.. code-block:: text
+
+   reset-bounds               layout   12:49:45 12:49:46       1 pass
+   reset-bounds-cases         rtl      12:58:22 12:58:24       2 pass
+   bench-mtu_top              rtl      12:31:17 12:49:02    1065 pass
+   layout-signoff-mtu_slice   signoff  12:38:49 12:52:30     821 pass
+   layout-signoff-mtu_top     signoff  12:52:30 13:02:50     620 pass
+   CI took 1894 s, 12:31:16 to 13:02:50
+   steps: 42 passed, 0 failed
+
+Without a whole sign-off run beside it, CI took 32 minutes, against 42 in
+run ci-3. The top's bench run took 1,065 s against 1,606 s, and the slice's
+layout sign-off checks 821 s against 1,345 s.
