@@ -89,16 +89,22 @@ module mtu_ring_bridge #(
     .q   (request_synced)
   );
 
+  // The access is made once for each request, in the first target cycle
+  // outside reset that sees the synchronized request. The acknowledge is set
+  // by the access and cleared only when the synchronized request falls, not
+  // by the target reset, so an access made before a short target reset is
+  // answered with the value that it read and is not made again.
   assign access_valid = request_synced & ~acknowledge & ~target_reset;
 
   always @(posedge target_clk) begin
-    if (target_reset)
+    if (~request_synced)
       acknowledge <= 1'b0;
-    else
-      acknowledge <= request_synced;
+    else if (access_valid)
+      acknowledge <= 1'b1;
   end
 
-  // Result held while the acknowledge is up
+  // Result of the access, held from the access until the next request, so
+  // that it is stable whenever the ring side can take it
   always @(posedge target_clk) begin
     if (access_valid) begin
       response_data  <= access_read_data;
