@@ -237,7 +237,9 @@ Trace reset and a presented word                    ``trace_tvalid`` falls at th
 Ring access to a domain in reset                    The response has status 1 and the register is unchanged. The access is
                                                     answered without a handshake.
 Ring access as its target domain enters reset       The access completes before the reset, completes after it against the
-                                                    reset values, or is answered with status 1. A write answered with status 1
+                                                    reset values, or is answered with status 1. An access made before the
+                                                    reset is not made again after it, and a read answered with status 0 then
+                                                    returns the value read before the reset. A write answered with status 1
                                                     may or may not have taken effect, and can be repeated, because writes are
                                                     idempotent.
 Ring reset with an access in progress               The transaction is dropped without a response. If the bridge had raised

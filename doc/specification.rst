@@ -387,7 +387,11 @@ access to a core or trace register crosses by a four-phase request and
 acknowledge handshake, and a counter read takes its snapshot in the target
 domain in the same way. While the target domain's reset, synchronized into
 the ring domain, is active, the node answers at once with status 1 and starts
-no handshake. A write to a read-only register or an access to an unused index
+no handshake. The target side makes the access once for each request and
+holds its read data and status from the access until the request falls, so
+a reset of the target domain between the access and the answer neither
+repeats the access nor changes the data that the ring side takes. A write to
+a read-only register or an access to an unused index
 is answered with status 2 and changes nothing. No register has a read side
 effect and every write is idempotent, so a handshake replayed after a reset
 of one side is harmless. Status 1 takes priority over status 2, since the

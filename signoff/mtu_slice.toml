@@ -126,10 +126,10 @@ reason = "four-phase request and acknowledge of the ring-to-core register bridge
 scheme = "qualified"
 from   = ["u_slice_control.u_hold.held_flit"]
 to     = ["u_slice_control.u_core_bridge.response_data", "u_slice_control.u_core_bridge.response_error", "u_slice_control.u_registers.field[*].value"]
-reason = "request index, write flag and data are held stable while the synchronized request is up"
+reason = "request index, write flag and data are held from before the request rises until the access, which the target side makes once for each request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_slice_control.u_core_bridge.response_data", "u_slice_control.u_core_bridge.response_error"]
 to     = ["u_slice_control.u_hold.held_flit"]
-reason = "read data and status are held stable while the synchronized acknowledge is up"
+reason = "read data and status are loaded only by the access, once for each request, and held until the next request, so they are stable while the synchronized acknowledge is up"
