@@ -241,15 +241,15 @@ Two units share one configuration ring by chaining their ring ports:
 outputs return to the ring master. Both units take the same ``ring_clk``.
 A unit whose ring domain is in reset passes no flit, so the master must wait
 until both units' ring resets are released before it sends. The release
-passes through the two-flop synchronizer, so a flit that reaches a unit on
-the first or second rising edge of ``ring_clk`` after its ``ring_rst_n``
-rises is lost, and the first flit that the unit takes arrives on the third. A request carries a unit
-hop count of the units that it must pass, so the master sends 0 for the
-first unit and 1 for the second. A hub takes a request off when the count
-is 0, and otherwise decrements it and passes it on, and every response is
-passed on unchanged, so a response of the first unit passes the second on
-its way back. The ring master keeps at most one transaction outstanding for
-each unit.
+passes through the unit's reset synchronizer, so a flit that arrives in the
+first ring cycles after ``ring_rst_n`` rises is lost, and the specification
+gives the first edge that takes one in its section 7 (Resets). A request
+carries a unit hop count of the units that it must pass, so the master sends
+0 for the first unit and 1 for the second. A hub takes a request off when
+the count is 0, and otherwise decrements it and passes it on, and every
+response is passed on unchanged, so a response of the first unit passes the
+second on its way back. The ring master keeps at most one transaction
+outstanding for each unit.
 
 The top's testbench covers the second unit with its ``ring_nodes`` test.
 It sends a unit's own requests among flits that belong to the other unit,
@@ -265,9 +265,10 @@ read-only register and status 1 from a unit whose core domain is in reset
 while the other unit answers, and resets one unit's ring domain while a
 transaction is in flight, at each ring edge from the second after the
 request to two edges before its response would leave. The transaction is
-then dropped with no response, and after the release the first access, on the third ring
-edge, reaches both units. The testbench runs on the RTL only, with one
-transaction outstanding at a time and the core and trace domains idle.
+then dropped with no response, and after the release the first access, on
+the first ring edge that takes a flit, reaches both units. The testbench runs
+on the RTL only, with one transaction outstanding at a time and the core and
+trace domains idle.
 
 9. Known limits
 ===============

@@ -104,7 +104,11 @@ Raw record and the raw slot's release in one cycle  The raw record is dropped. T
                                                     the cycle in which the packer takes the last piece of its record.
 Chunk flush and a record reaching the packer        A record that enters the packer in the cycle of the close is left out of
                                                     the chunk and starts the next one. A record that entered earlier holds the
-                                                    close back and joins the chunk.
+                                                    close back and joins the chunk. With the record buffer empty, a record
+                                                    whose instruction is sampled at most ``flush_cycles`` + 1 core cycles
+                                                    after that of the chunk's last record joins the chunk, and a later one
+                                                    starts the next. A raw last record of k pieces of up to 256 bits raises
+                                                    the limit to ``flush_cycles`` + k.
 Chunk flush while the chunk queue is full           The close waits until the chunk closed before it has entered the queue. A
                                                     record that reaches the packer meanwhile joins the open chunk, and the
                                                     flush time starts again after it.
@@ -127,7 +131,10 @@ Chunks from both leaves                             The root grants the leaves a
                                                     after a reset or a restart goes to leaf B.
 Word flush and a chunk in the root's align stage    The chunk joins the open word and the flush time starts again, because a
                                                     close needs an empty align stage. A chunk in the entry register waits and
-                                                    goes into the next word.
+                                                    goes into the next word. With the tree empty and the slices' flush times
+                                                    equal, a chunk closed by flush joins the open word when the instruction of
+                                                    its last record is sampled at most ``root_flush_cycles`` + 2 core cycles
+                                                    after that of the word's last chunk.
 Word flush while the drain buffer is full           The close waits for space. A chunk that reaches the align stage meanwhile
                                                     joins the open word instead, and the flush time starts again.
 Restart flag and close in one word                  Both flags are set.
@@ -154,9 +161,11 @@ Bucket charge and gain in one cycle                 Both apply before the bucket
 ``pace_burst`` written below the bucket's content   The bucket is cut to the new depth at the next trace edge.
 ``pace_rate`` written to or from 0                  While ``pace_rate`` is 0 the bucket is held full, so pacing that is turned
                                                     on starts with a burst of ``pace_burst`` words.
-``packet_words`` written within a packet            The new value is compared with the place of the next word in the current
-                                                    packet, counted from 1, and a value at or below that place ends the packet
-                                                    at that word. While ``packet_words`` is 0 the count still runs from the
+``packet_words`` written within a packet            The new value is compared with the place in the current packet, counted
+                                                    from 1, of the next word that enters the port from the drain buffer's read
+                                                    stage, and a value at or below that place ends the packet at that word.
+                                                    The presented word and the one in the skid register keep their
+                                                    ``trace_tlast``. While ``packet_words`` is 0 the count still runs from the
                                                     last word with ``trace_tlast`` and wraps after 65,536 words, so the first
                                                     packet after a nonzero value is written can be short.
 Restart or core reset and the packet count          The count goes on, so the word with the restart flag can fall inside a

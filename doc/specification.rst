@@ -149,7 +149,7 @@ D3       delta coder     table write, base subtraction, length codes
 D4       delta coder     record assembly
 B        record buffer   eight record entries and one raw record slot
 P        packer          shifts records into the open chunk, writes full chunks
-Q        chunk queue     64 x 256-bit queue with a registered link output
+Q        chunk queue     64 x 256-bit queue, fetch, skid and link output registers
 =======  ==============  ===================================================================
 
 4.2 Per-warp table and forwarding
@@ -205,7 +205,10 @@ closed before it still waits for the queue is held back, and a record that
 arrives meanwhile joins the open chunk.
 
 The chunk queue holds 64 chunks of 256 bits in four ``fakeregfile_64x64``
-macros side by side, and their bit counts in flops.
+macros side by side, and their bit counts in flops. Behind the queue a fetch,
+a skid and the link register hold three more chunks, so with ``chunk_ready``
+at 0 a close is held back once 68 closed chunks wait, the last of them in the
+packer's output register.
 
 4.5 Chunk link
 --------------
@@ -285,21 +288,26 @@ The drain buffer is a two-clock FIFO of 256 words of 256 bits in eight
 Gray coded and cross through two-flop synchronizers. The buffer is full when
 the write pointer is 256 ahead of the synchronized read pointer.
 
-A reset of either domain flushes both sides. Each side leaves its own reset
-in a flush state with its pointer at zero and raises a flush request to the
-other side. The other side, on the synchronized request, sets its own pointer
-to zero and answers with an acknowledge, and the four phases of the handshake
-then complete. A side runs again only when its own request and its answers to
-the other side's requests have completed. This covers a reset of one cycle
-that the other side never samples.
+A reset of either domain flushes both sides. Each side raises a flush request
+to the other side while its own reset is still active, and leaves the reset in
+a flush state with its pointer at zero. The other side, on the synchronized
+request, sets its own pointer to zero and answers with an acknowledge, and the
+four phases of the handshake then complete. A side runs again only when its
+own request and its answers to the other side's requests have completed. This
+covers a reset of one cycle that the other side never samples.
 
 When the core side answers a request from the trace side, it restarts the
-slices and the tree (section 5.5). A flush caused by the core reset never
-withdraws a word that the AXI4-Stream port already presents, and words that
-were completely written before a core reset may still leave ahead of the
-word with the restart flag. The write pointer's synchronized copy keeps its
-value until the trace side has stopped reading, so that the trace side never
-reads a slot that the flush has emptied.
+slices and the tree (section 5.5). The trace side raises its request two
+trace edges after the first one at which ``trace_rst_n`` is low, however long
+the reset lasts. The core side raises ``chunk_restart`` within four core
+cycles of that edge and counts the restart in ``restarts`` one cycle later,
+so at the rated clocks a trace reset held for seven trace cycles or more
+starts the restart, and counts it, before ``trace_rst_n`` rises. A flush
+caused by the core reset never withdraws a word that the AXI4-Stream port
+already presents, and words that were completely written before a core reset
+may still leave ahead of the word with the restart flag. The write pointer's
+synchronized copy keeps its value until the trace side has stopped reading,
+so that the trace side never reads a slot that the flush has emptied.
 
 5.3 Paced drain
 ---------------
@@ -332,6 +340,28 @@ drain-buffer write pointer at zero. The restart ends only when all of these
 are empty and the flush handshake has completed. The first word that the root
 then writes has the restart flag, and so does the first word after a core
 reset.
+
+At the rated clocks the restart that a trace reset causes loses no record of
+an instruction sampled on the ninth core edge or later after the reset ends,
+which is at the first trace edge at which ``trace_rst_n`` is high. The
+shortest reset is the worst case. The trace side then raises its request at
+that edge, the core side answers within three core cycles, and the trace side
+drops its request once the answer has passed its synchronizer, at most five
+trace cycles after the edge. The core side's synchronizer passes the fall at
+the second core edge after it, and its answer register, the restart register,
+the chunk link register and the slice's restart register clear at the four
+edges that follow, while a record reaches D1 four cycles after its
+instruction is sampled (section 4.5). The last record that can be lost is
+therefore that of the instruction sampled at the first core edge after the
+request falls, at most 5 x 1000 + 740.7 ps, or 7.75 core cycles, after the
+reset ends, which is the eighth core edge at the latest.
+
+A core reset that ends while the trace side requests a flush, as at
+power-up, is answered with a restart at the fourth core edge after
+``core_rst_n`` rises. The trace side drops its request within three trace
+cycles of the answer, and the same steps lose no record of an instruction
+sampled from the tenth core edge after the rise. A core reset alone causes no
+restart, so the record of every instruction taken after it is delivered.
 
 On a restart flag the decoder drops any partial record of every slice and
 every per-warp base and stride. Records that were admitted and then discarded
@@ -401,6 +431,21 @@ request withdrawn by a reset can still draw an acknowledge of up to four
 target cycles. Unused bits of a register read as 0 and ignore
 writes. Counters are 32 bits wide and wrap.
 
+A node answers a request within 6 ring cycles of taking it, and with status 1
+within 3, while the core and trace clocks run at least five times as fast as
+the ring clock, passing flits aside. The cycles are counted as for a passing
+flit, which takes one, from the edge at which the node takes the request to
+the edge at which the next node can take the response. The bridge raises its
+request at the edge after the take, and the target side acknowledges within
+three target cycles, which is before the next ring edge. The ring side
+samples the acknowledge there, and its second synchronizer flop, the hold and
+the node's output register bring the response to the next node four edges
+later. The hold takes a status 1 answer at the edge after the take. A reset
+of the target domain that begins during the access can delay the answer by
+one ring cycle. At the top a request for a slice's register also travels the
+hub's local loop, so the unit answers at its ring ports in 6 ring cycles for
+the hub's registers and 13 for a slice's, or 3 and 10 with status 1.
+
 The slice's registers are listed below.
 
 =====  ======================  ======  ======  =========  ===============================================
@@ -447,6 +492,16 @@ top's core units therefore leave reset together, one core cycle after the
 synchronizer. The interfaces between the levels tolerate releases that differ
 by up to two cycles: a slice sends no chunk until many cycles after its
 release.
+
+After ``core_rst_n`` or ``ring_rst_n`` rises, an instruction or flit that
+reaches a level on the first or second rising edge of that domain's clock is
+ignored or lost, and the third edge is the first that takes one. This holds
+for the observation ports and the ring ports of the slice and of the top,
+because the slices synchronize the raw resets themselves and the hub's ring
+node takes its reset from the top's ring synchronizer directly. The top's
+core reset registers serve only the top's own units. A record taken then can
+still be lost to a restart when the core reset ends during a trace flush
+request (section 5.5).
 
 At power-up the three resets are asserted together and held for at least
 three ring cycles (15 ns). The ring domain's flops are unknown until its own
