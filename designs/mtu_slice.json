@@ -76,7 +76,8 @@
       "+test=core_reset",
       "+test=ring_reset",
       "+test=ring_access",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=bridge_reset"
     ]
   },
   "macros": [

@@ -97,7 +97,8 @@
       "+test=ring_reset",
       "+test=short_reset",
       "+test=ring_nodes",
-      "+test=scan_func"
+      "+test=scan_func",
+      "+test=bridge_reset"
     ]
   },
   "macros": [

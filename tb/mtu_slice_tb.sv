@@ -95,6 +95,8 @@ module mtu_slice_tb;
   real core_period_ns;
   real core_high_ns;
   real core_low_ns;
+  bit  core_hold;
+  bit  ring_hold;
 
   initial begin
     core_period_ns = 0.7407;
@@ -103,22 +105,29 @@ module mtu_slice_tb;
     core_high_ns = $floor(core_period_ns * 500.0) / 1000.0;
     core_low_ns  = core_period_ns - core_high_ns;
     core_clk     = 1'b0;
+    core_hold    = 1'b0;
     forever begin
       #(core_low_ns);
-      core_clk = 1'b1;
+      if (!core_hold)
+        core_clk = 1'b1;
       #(core_high_ns);
       core_clk = 1'b0;
     end
   end
 
   // The ring clock starts at an offset so that its edges drift against the
-  // core clock's.
+  // core clock's. A held clock stays low, so that one domain can be stopped
+  // while the other runs.
   initial begin
-    ring_clk = 1'b0;
+    ring_clk  = 1'b0;
+    ring_hold = 1'b0;
     #(1.3);
     forever begin
       #(RING_PERIOD_NS / 2.0);
-      ring_clk = ~ring_clk;
+      if (ring_clk)
+        ring_clk = 1'b0;
+      else if (!ring_hold)
+        ring_clk = 1'b1;
     end
   end
 
@@ -133,7 +142,7 @@ module mtu_slice_tb;
     if (error_count >= ERROR_LIMIT)
       return;
     error_count++;
-    $display("ERROR %0t core cycle %0d: %s", $realtime, core_cycle, message);
+    $display("ERROR %0d ns, core cycle %0d: %s", $time, core_cycle, message);
     if (error_count >= ERROR_LIMIT) begin
       $display("too many errors");
       $display("BENCH FAIL");
@@ -1822,6 +1831,204 @@ module mtu_slice_tb;
     check_accounting("backpressure");
   endtask
 
+  // Answers to reads cut by a short core reset, by kind
+  int bridge_before;
+  int bridge_in_reset;
+  int bridge_reset_value;
+
+  // A read whose access was made before the reset is answered with status 1
+  // or with the value that it read. It is not made again.
+  task automatic bridge_answer(input logic got, input logic [63:0] response, input bit [7:0] index,
+                               input logic [12:0] tag, input bit [31:0] old_value, input bit [31:0] reset_value,
+                               input bit made_before, input string label);
+    bit [1:0] status;
+    if (!got) begin
+      fail($sformatf("%s: no answer to the read of register %0h", label, index));
+      return;
+    end
+    status = response[48:47];
+    ring_master.check_response(response, 1'b0, 3'd0, index, tag, status, status != 2'd0, 32'd0);
+    if (status == 2'd1)
+      bridge_in_reset++;
+    else if (status != 2'd0)
+      fail($sformatf("%s: register %0h answered with status %0d", label, index, status));
+    else if (response[31:0] == old_value)
+      bridge_before++;
+    else if (response[31:0] == reset_value && !made_before)
+      bridge_reset_value++;
+    else if (made_before)
+      fail($sformatf("%s: register %0h answered %08h, its access before the reset read %08h", label, index,
+                     response[31:0], old_value));
+    else
+      fail($sformatf("%s: register %0h answered %08h, neither %08h before the reset nor %08h after it", label,
+                     index, response[31:0], old_value, reset_value));
+  endtask
+
+  // flush_cycles written, or seen counting some instructions, and read once
+  // to take the value and the round trip in ring cycles
+  task automatic bridge_prepare(input bit [7:0] index, input int trial, output bit [31:0] old_value,
+                                output bit [31:0] reset_value, output int latency);
+    realtime start;
+    if (index == INDEX_FLUSH_CYCLES) begin
+      reg_write(INDEX_FLUSH_CYCLES, 32'h0100 + 32'(trial));
+      reset_value = 32'h40;
+    end
+    else begin
+      for (int count = 0; count < 4 + trial % 5; count++)
+        void'(offer_alone(stimulus.workload(9'(stimulus.random32()), 0)));
+      drain();
+      reset_value = 32'h0;
+    end
+    start = $realtime;
+    reg_read(index, old_value);
+    latency = int'((ring_master.response_time - start) / RING_PERIOD_NS);
+    if (old_value == reset_value)
+      fail($sformatf("bridge trial %0d: register %0h holds its reset value", trial, index));
+  endtask
+
+  // Core reset of two cycles after delay idle cycles, on the queue of core steps
+  function automatic void queue_short_reset(input int delay);
+    idle(delay);
+    offer_step(stimulus.idle_instruction(), 1'b0, 1'b1);
+    offer_step(stimulus.idle_instruction(), 1'b0, 1'b1);
+  endfunction
+
+  // The bench sees only the ports, so it orders the access, the reset and the
+  // answer by stopping clocks. The core clock is stopped before the request
+  // arrives, so the request waits at the bridge, and then runs three cycles
+  // with the ring clock stopped: two for the synchronizer and one for the
+  // access. The ring clock then gives ring_edges edges to the acknowledge, and
+  // the reset comes and goes with the ring clock stopped again. The reset thus
+  // lies between the access and the answer and ends with the synchronized
+  // request at 1. With pulse clear the answer must come with the core clock
+  // still stopped, which shows that the three cycles made the access.
+  task automatic bridge_stopped_trial(input bit [7:0] index, input int trial, input int ring_edges,
+                                      input int delay, input bit pulse);
+    bit [31:0]   old_value;
+    bit [31:0]   reset_value;
+    int          latency;
+    int          waited;
+    logic        got;
+    logic [63:0] response;
+    logic [12:0] tag;
+    string       label;
+
+    label = $sformatf("bridge trial %0d", trial);
+    bridge_prepare(index, trial, old_value, reset_value, latency);
+    tag = ring_master.next_tag;
+    ring_master.next_tag++;
+    core_hold = 1'b1;
+    ring_wait(2);
+    fork
+      ring_master.access(1'b0, 4'd0, SLICE_NODE, index, 32'd0, tag, 1'b0, got, response);
+      begin
+        // request raised, access not yet made
+        ring_wait(latency + 2);
+        if (!ring_master.outstanding)
+          fail($sformatf("%s: answer with the core clock stopped before the access", label));
+        ring_hold = 1'b1;
+
+        // access
+        core_hold = 1'b0;
+        repeat (3) @(posedge core_clk);
+        core_hold = 1'b1;
+
+        if (!pulse) begin
+          ring_hold = 1'b0;
+          waited    = 0;
+          while (ring_master.outstanding && waited < latency + 4) begin
+            ring_wait(1);
+            waited++;
+          end
+          if (ring_master.outstanding)
+            fail($sformatf("%s: no answer with the core clock stopped three cycles after the request", label));
+          core_hold = 1'b0;
+        end
+        else begin
+          // acknowledge on its way
+          if (ring_edges > 0) begin
+            ring_hold = 1'b0;
+            repeat (ring_edges) @(posedge ring_clk);
+            ring_hold = 1'b1;
+          end
+
+          // reset and release, then the answer
+          queue_short_reset(delay);
+          idle(12);
+          core_hold = 1'b0;
+          wait_steps_done();
+          ring_hold = 1'b0;
+        end
+      end
+    join
+    bridge_answer(got, response, index, tag, old_value, reset_value, 1'b1, label);
+  endtask
+
+  // Both clocks running, the reset queued delay core cycles after the
+  // request leaves the master. Whether the access came first is not known.
+  task automatic bridge_running_trial(input int trial, input int delay);
+    bit [31:0]   old_value;
+    bit [31:0]   reset_value;
+    int          latency;
+    logic        got;
+    logic [63:0] response;
+    logic [12:0] tag;
+
+    bridge_prepare(INDEX_FLUSH_CYCLES, trial, old_value, reset_value, latency);
+    tag = ring_master.next_tag;
+    ring_master.next_tag++;
+    fork
+      ring_master.access(1'b0, 4'd0, SLICE_NODE, INDEX_FLUSH_CYCLES, 32'd0, tag, 1'b0, got, response);
+      begin
+        while (ring_in_valid !== 1'b1)
+          @(negedge core_clk);
+        queue_short_reset(delay);
+        wait_steps_done();
+      end
+    join
+    bridge_answer(got, response, INDEX_FLUSH_CYCLES, tag, old_value, reset_value, 1'b0,
+                  $sformatf("bridge trial %0d", trial));
+    ring_wait(4);
+  endtask
+
+  task automatic run_bridge_reset();
+    int trial;
+
+    bridge_before      = 0;
+    bridge_in_reset    = 0;
+    bridge_reset_value = 0;
+
+    // access made by three core cycles
+    bridge_stopped_trial(INDEX_SEEN, 0, 0, 0, 1'b0);
+
+    // reset right after the access, later, and with the acknowledge one and
+    // two ring edges on its way
+    bridge_stopped_trial(INDEX_SEEN, 1, 0, 0, 1'b1);
+    bridge_stopped_trial(INDEX_FLUSH_CYCLES, 2, 0, 0, 1'b1);
+    bridge_stopped_trial(INDEX_SEEN, 3, 0, 5, 1'b1);
+    bridge_stopped_trial(INDEX_FLUSH_CYCLES, 4, 1, 0, 1'b1);
+    bridge_stopped_trial(INDEX_SEEN, 5, 2, 0, 1'b1);
+    bridge_stopped_trial(INDEX_FLUSH_CYCLES, 6, 2, 3, 1'b1);
+    if (bridge_before != 7)
+      fail($sformatf("bridge: %0d of 7 reads with stopped clocks returned the value before the reset",
+                     bridge_before));
+
+    // placements across the whole transaction
+    trial = 7;
+    for (int delay = 0; delay < 60; delay += 3) begin
+      bridge_running_trial(trial, delay);
+      trial++;
+    end
+    $display("bridge reset: %0d reads, %0d with the value before the reset, %0d with status 1, %0d reset values",
+             trial, bridge_before, bridge_in_reset, bridge_reset_value);
+
+    // traffic after the resets
+    for (int index = 0; index < 200; index++)
+      void'(offer(stimulus.workload(9'(stimulus.random32()), 3)));
+    drain();
+    check_accounting("bridge_reset");
+  endtask
+
   // ==========================================================================
   // Main sequence
   // ==========================================================================
@@ -1904,6 +2111,7 @@ module mtu_slice_tb;
       "ring_reset":   run_ring_reset();
       "ring_access":  run_ring_access();
       "backpressure": run_backpressure();
+      "bridge_reset": run_bridge_reset();
       default:        fail($sformatf("no run named %s", test_name));
     endcase
 

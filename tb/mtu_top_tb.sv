@@ -48,6 +48,7 @@ module mtu_top_tb;
   logic ring_clk;
   logic core_hold;
   logic trace_hold;
+  logic ring_hold;
 
   initial begin
     core_period  = 0.7407;
@@ -57,7 +58,7 @@ module mtu_top_tb;
       core_period = 0.7407;
   end
 
-  // A held clock stays low, so a short reset of the other domain can be
+  // A held clock stays low, so a short reset of another domain can be
   // placed between two of its edges.
   initial begin
     core_clk  = 1'b0;
@@ -86,11 +87,15 @@ module mtu_top_tb;
   end
 
   initial begin
-    ring_clk = 1'b0;
+    ring_clk  = 1'b0;
+    ring_hold = 1'b0;
     #0.003;
     forever begin
       #(ring_period / 2.0);
-      ring_clk = ~ring_clk;
+      if (ring_clk)
+        ring_clk = 1'b0;
+      else if (!ring_hold)
+        ring_clk = 1'b1;
     end
   end
 
@@ -1512,6 +1517,275 @@ module mtu_top_tb;
   endtask
 
   // ==========================================================================
+  // Reads cut by a short reset of their target domain
+  // ==========================================================================
+  localparam int BRIDGE_HUB_CORE  = 0;
+  localparam int BRIDGE_HUB_TRACE = 1;
+  localparam int BRIDGE_SLICE     = 2;
+
+  int bridge_before;
+  int bridge_in_reset;
+  int bridge_reset_value;
+
+  // A read whose access was made before the reset is answered with status 1
+  // or with the value that it read. It is not made again.
+  task automatic bridge_answer(input logic got, input logic [63:0] response, input int node, input int index,
+                               input logic [12:0] tag, input logic [31:0] old_value,
+                               input logic [31:0] reset_value, input bit made_before, input string label);
+    logic [1:0] status;
+    if (!got) begin
+      fail($sformatf("%s: no answer to the read of node %0d register %0h", label, node, index));
+      return;
+    end
+    status = response[48:47];
+    u_ring.check_response(response, 1'b0, 3'd0, 8'(index), tag, status, status != 2'd0, 32'd0);
+    if (status == 2'd1)
+      bridge_in_reset++;
+    else if (status != 2'd0)
+      fail($sformatf("%s: node %0d register %0h answered with status %0d", label, node, index, status));
+    else if (response[31:0] == old_value)
+      bridge_before++;
+    else if (response[31:0] == reset_value && !made_before)
+      bridge_reset_value++;
+    else if (made_before)
+      fail($sformatf("%s: node %0d register %0h answered %08h, its access before the reset read %08h", label,
+                     node, index, response[31:0], old_value));
+    else
+      fail($sformatf("%s: node %0d register %0h answered %08h, neither %08h before the reset nor %08h after it",
+                     label, node, index, response[31:0], old_value, reset_value));
+  endtask
+
+  // A field written, or a counter after some traffic, read once to take the
+  // value and the round trip in ring cycles
+  task automatic bridge_prepare(input int node, input int index, input int trial, output logic [31:0] old_value,
+                                output logic [31:0] reset_value, output int latency);
+    realtime start;
+    if (node == HUB && index == REG_PACKET) begin
+      set_packet_words(3 + trial % 7);
+      reset_value = 32'h10;
+    end
+    else if (index == REG_ROOT_FLUSH || (node != HUB && index == REG_FLUSH)) begin
+      ring_write(node, index, 32'h100 + 32'(trial));
+      reset_value = 32'h40;
+    end
+    else begin
+      set_density(30);
+      run_traffic(20 + trial % 7);
+      drain(3000);
+      reset_value = 32'h0;
+    end
+    start = $realtime;
+    ring_read(node, index, old_value);
+    latency = int'((u_ring.response_time - start) / ring_period);
+    if (old_value == reset_value)
+      fail($sformatf("bridge trial %0d: node %0d register %0h holds its reset value", trial, node, index));
+  endtask
+
+  task automatic hold_target(input bit trace, input bit hold);
+    if (trace)
+      trace_hold = hold;
+    else
+      core_hold = hold;
+  endtask
+
+  // Exactly the given number of target edges, then the target clock held
+  task automatic target_edges(input bit trace, input int edges);
+    hold_target(trace, 1'b0);
+    if (trace)
+      trace_cycles(edges);
+    else
+      core_cycles(edges);
+    hold_target(trace, 1'b1);
+  endtask
+
+  // Reset of two target cycles after delay cycles
+  task automatic short_target_reset(input bit trace, input int delay);
+    if (trace) begin
+      trace_cycles(delay);
+      pulse_trace_reset(2, 1'b0, 1'b0);
+    end
+    else begin
+      core_cycles(delay);
+      pulse_core_reset(2, 1'b0);
+    end
+  endtask
+
+  // The bench sees only the ports, so it orders the access, the reset and the
+  // answer by stopping clocks. The target clock is stopped before the request
+  // arrives, so the request waits at the bridge, and then runs three cycles
+  // with the ring clock stopped: two for the synchronizer and one for the
+  // access. The ring clock then gives ring_edges edges to the acknowledge, and
+  // the reset comes and goes with the ring clock stopped again. The reset thus
+  // lies between the access and the answer and ends with the synchronized
+  // request at 1. With pulse clear the answer must come with the target clock
+  // still stopped, which shows that the three cycles made the access.
+  task automatic bridge_stopped_trial(input int node, input int index, input bit trace, input int trial,
+                                      input int ring_edges, input int delay, input bit pulse);
+    logic [31:0] old_value;
+    logic [31:0] reset_value;
+    int          latency;
+    int          waited;
+    logic        got;
+    logic [63:0] response;
+    string       label;
+
+    label = $sformatf("bridge trial %0d", trial);
+    bridge_prepare(node, index, trial, old_value, reset_value, latency);
+    hold_target(trace, 1'b1);
+    repeat (2) @(posedge ring_clk);
+    ring_tag++;
+    fork
+      u_ring.access(1'b0, 4'd0, 3'(node), 8'(index), 32'd0, ring_tag, 1'b0, got, response);
+      begin
+        // request raised, access not yet made
+        repeat (latency + 2) @(negedge ring_clk);
+        if (!u_ring.outstanding)
+          fail($sformatf("%s: answer with the target clock stopped before the access", label));
+        ring_hold = 1'b1;
+
+        // access
+        target_edges(trace, 3);
+
+        if (!pulse) begin
+          ring_hold = 1'b0;
+          waited    = 0;
+          while (u_ring.outstanding && waited < latency + 4) begin
+            @(posedge ring_clk);
+            waited++;
+          end
+          if (u_ring.outstanding)
+            fail($sformatf("%s: no answer with the target clock stopped three cycles after the request", label));
+          hold_target(trace, 1'b0);
+        end
+        else begin
+          // acknowledge on its way
+          if (ring_edges > 0) begin
+            ring_hold = 1'b0;
+            repeat (ring_edges) @(posedge ring_clk);
+            ring_hold = 1'b1;
+          end
+
+          // reset and release, then the answer
+          hold_target(trace, 1'b0);
+          short_target_reset(trace, delay);
+          if (trace)
+            trace_cycles(6);
+          else
+            core_cycles(10);
+          ring_hold = 1'b0;
+        end
+      end
+    join
+    bridge_answer(got, response, node, index, ring_tag, old_value, reset_value, 1'b1, label);
+    core_cycles(60);
+  endtask
+
+  // All clocks running, the reset placed delay target cycles after the
+  // request leaves the master. Whether the access came first is not known.
+  task automatic bridge_running_trial(input int node, input int index, input bit trace, input int trial,
+                                      input int delay);
+    logic [31:0] old_value;
+    logic [31:0] reset_value;
+    int          latency;
+    logic        got;
+    logic [63:0] response;
+
+    bridge_prepare(node, index, trial, old_value, reset_value, latency);
+    ring_tag++;
+    fork
+      u_ring.access(1'b0, 4'd0, 3'(node), 8'(index), 32'd0, ring_tag, 1'b0, got, response);
+      begin
+        while (ring_in_valid !== 1'b1)
+          @(negedge ring_clk);
+        short_target_reset(trace, delay);
+      end
+    join
+    bridge_answer(got, response, node, index, ring_tag, old_value, reset_value, 1'b0,
+                  $sformatf("bridge trial %0d", trial));
+    core_cycles(60);
+  endtask
+
+  // The hub's core and trace bridges, then slice 0's bridge
+  task automatic test_bridge_reset();
+    int trial;
+    int node;
+    int field;
+    int counter;
+    bit trace;
+    int span;
+    int answered;
+
+    start_up();
+    bridge_before      = 0;
+    bridge_in_reset    = 0;
+    bridge_reset_value = 0;
+    trial              = 0;
+    for (int bridge = BRIDGE_HUB_CORE; bridge <= BRIDGE_SLICE; bridge++) begin
+      case (bridge)
+        BRIDGE_HUB_CORE: begin
+          node    = HUB;
+          field   = REG_ROOT_FLUSH;
+          counter = REG_WRITTEN;
+          trace   = 1'b0;
+          span    = 48;
+        end
+        BRIDGE_HUB_TRACE: begin
+          node    = HUB;
+          field   = REG_PACKET;
+          counter = REG_SENT;
+          trace   = 1'b1;
+          span    = 36;
+        end
+        default: begin
+          node    = 1;
+          field   = REG_FLUSH;
+          counter = REG_SEEN;
+          trace   = 1'b0;
+          span    = 96;
+        end
+      endcase
+
+      // access made by three target cycles
+      answered = bridge_before;
+      bridge_stopped_trial(node, counter, trace, trial, 0, 0, 1'b0);
+      trial++;
+
+      // reset right after the access, later, and with the acknowledge one
+      // and two ring edges on its way
+      bridge_stopped_trial(node, counter, trace, trial, 0, 0, 1'b1);
+      trial++;
+      bridge_stopped_trial(node, field, trace, trial, 0, 0, 1'b1);
+      trial++;
+      bridge_stopped_trial(node, counter, trace, trial, 0, 4, 1'b1);
+      trial++;
+      bridge_stopped_trial(node, field, trace, trial, 1, 0, 1'b1);
+      trial++;
+      bridge_stopped_trial(node, counter, trace, trial, 2, 0, 1'b1);
+      trial++;
+      bridge_stopped_trial(node, field, trace, trial, 2, 3, 1'b1);
+      trial++;
+      if (bridge_before - answered != 7)
+        fail($sformatf("bridge: %0d of 7 reads of node %0d with stopped clocks returned the value before the reset",
+                       bridge_before - answered, node));
+
+      // placements across the whole transaction
+      for (int step = 0; step < 8; step++) begin
+        bridge_running_trial(node, field, trace, trial, step * span / 8);
+        trial++;
+      end
+    end
+    $display("bridge reset: %0d reads, %0d with the value before the reset, %0d with status 1, %0d reset values",
+             trial, bridge_before, bridge_in_reset, bridge_reset_value);
+
+    // traffic after the resets
+    set_density(30);
+    run_traffic(200);
+    drain(8000);
+    check_drained();
+    check_accounting(1'b0);
+  endtask
+
+  // ==========================================================================
   // Main
   // ==========================================================================
   initial begin
@@ -1610,6 +1884,7 @@ module mtu_top_tb;
       "short_reset":  test_short_reset();
       "ring_nodes":   test_ring_nodes();
       "scan_func":    test_scan_func();
+      "bridge_reset": test_bridge_reset();
       default:        fail($sformatf("no run named %s", test_name));
     endcase
     u_ring.wait_idle(100);
