@@ -89,6 +89,12 @@ export TRUNK_CLOCKS          = core_clk ring_clk
 export TRUNK_LAYERS          = M5 M6
 export TRUNK_SHARE           = 0.95
 export CLOCK_TREE_ARGS       = -sink_clustering_enable -repair_clock_nets
+# The intake's valid and drop registers take the OR of the 32 mask pins from
+# the whole south edge, the slice's longest path from a port (-6.5 ps at SS in
+# run route-4), while their outputs keep some 50 ps. A buffer of their own
+# moves their clock later, towards the mean arrival.
+export CLOCK_DELAYED_REGISTERS = u_intake.intake_valid* u_intake.intake_dropped*
+export CLOCK_DELAY_BUFFER      = BUFx2_ASAP7_75t_L
 export PRE_CTS_TCL           = $(LAYOUT_SCRIPTS)/clock_htree.tcl
 export POST_CTS_TCL          = $(LAYOUT_SCRIPTS)/clock_repair.tcl
 export LAYOUT_SDC_FILE       = $(SDC_FILE)

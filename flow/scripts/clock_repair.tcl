@@ -230,6 +230,59 @@ foreach buffer $balance_buffers {
 puts "Balance buffers added: [llength $balance_buffers]"
 
 # ============================================================================
+# Delayed clocks of named registers
+# ============================================================================
+# Each register named in CLOCK_DELAYED_REGISTERS takes its clock through a
+# buffer of its own (CLOCK_DELAY_BUFFER), placed beside it. The slice's
+# intake valid and drop registers collect the OR of the mask pins along the
+# whole observation edge and arrive early on their tap, so the buffer moves
+# their clock towards the mean that the port budget counts from. Their own
+# outputs have the margin for it.
+set delay_buffers {}
+if { [info exists ::env(CLOCK_DELAYED_REGISTERS)] } {
+  set delay_master [[ord::get_db] findMaster $::env(CLOCK_DELAY_BUFFER)]
+  if { $delay_master == "NULL" } {
+    error "clock_repair: no cell $::env(CLOCK_DELAY_BUFFER)"
+  }
+  foreach pattern $::env(CLOCK_DELAYED_REGISTERS) {
+    set found 0
+    foreach inst [$block getInsts] {
+      if { ![string match $pattern [$inst getName]] } {
+        continue
+      }
+      set clock_pin [$inst findITerm CLK]
+      if { $clock_pin == "NULL" || [$clock_pin getNet] == "NULL" } {
+        error "clock_repair: [$inst getName] has no clocked CLK pin"
+      }
+      set clock_net [$clock_pin getNet]
+      set held      [$clock_net isDoNotTouch]
+      set index     [llength $delay_buffers]
+      set buffer    [odb::dbInst_create $block $delay_master "clock_delay_$index"]
+      set output    [clock_net "clock_delay_${index}_net"]
+      $buffer setLocation {*}[$inst getLocation]
+      $buffer setPlacementStatus PLACED
+      $buffer setSourceType TIMING
+      $clock_net setDoNotTouch 0
+      $clock_pin disconnect
+      [$buffer findITerm A] connect $clock_net
+      [$buffer findITerm Y] connect $output
+      $clock_pin connect $output
+      $clock_net setDoNotTouch $held
+      lappend delay_buffers [get_cells [$buffer getName]]
+      incr found
+    }
+    if { $found == 0 } {
+      error "clock_repair: no register matches $pattern"
+    }
+  }
+  detailed_placement
+}
+foreach buffer $delay_buffers {
+  set_dont_touch $buffer
+}
+puts "Clock delay buffers added: [llength $delay_buffers]"
+
+# ============================================================================
 # Constraints with the tree built, and repair at the slow and fast corners
 # ============================================================================
 # Port budgets count from the registers' mean clock arrival, which the
