@@ -92,7 +92,8 @@ export CLOCK_TREE_ARGS       = -sink_clustering_enable -repair_clock_nets
 # The intake's valid and drop registers take the OR of the 32 mask pins from
 # the whole south edge, the slice's longest path from a port (-6.5 ps at SS in
 # run route-4), while their outputs keep some 50 ps. A buffer of their own
-# moves their clock later, towards the mean arrival.
+# moves their clock some 35 ps later, past the mean arrival but within the
+# 37 ps that the port registers may lie from it.
 export CLOCK_DELAYED_REGISTERS = u_intake.intake_valid* u_intake.intake_dropped*
 export CLOCK_DELAY_BUFFER      = BUFx2_ASAP7_75t_L
 export PRE_CTS_TCL           = $(LAYOUT_SCRIPTS)/clock_htree.tcl

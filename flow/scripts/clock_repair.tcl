@@ -13,9 +13,55 @@ attach_macro_clock_pins $::macro_clock_pins $::env(CLOCK_MACRO_BUFFER)
 # ============================================================================
 # The tree builder may leave its root a few rows off the pin, and the jog to
 # it then lands on M2 and M3, in a trunk of only some 35 um. The root is
-# moved to the core's edge in the pin's row.
+# moved to the core's edge in the pin's row. A root that drives the leaf
+# drivers itself has no trunk below it, so its trunk is the wire from the
+# pin, which beside the pin would be a jog on M2. Such a root is placed at
+# the middle of its leaf drivers instead, so that the wire runs on the trunk
+# layers.
 set block [ord::get_db_block]
 set core  [$block getCoreArea]
+
+proc tree_output_net { inst } {
+  foreach iterm [$inst getITerms] {
+    if { [$iterm isOutputSignal] && [$iterm getNet] != "NULL" } {
+      return [$iterm getNet]
+    }
+  }
+  return "NULL"
+}
+
+proc tree_loads { net } {
+  set loads {}
+  if { $net != "NULL" } {
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads [$iterm getInst]
+      }
+    }
+  }
+  return $loads
+}
+
+# A leaf driver's output reaches a cell other than a buffer, inverter or
+# clock gate.
+proc tree_leaf_driver { inst } {
+  foreach load [tree_loads [tree_output_net $inst]] {
+    if { ![regexp {^(BUF|INV|ICG)} [[$load getMaster] getName]] } {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc row_at { y } {
+  foreach row [[ord::get_db_block] getRows] {
+    set box [$row getBBox]
+    if { $y >= [$box yMin] && $y < [$box yMax] } {
+      return $row
+    }
+  }
+  return "NULL"
+}
 foreach port $::clock_tree_ports {
   set net   [[$block findBTerm $port] getNet]
   set loads {}
@@ -28,6 +74,33 @@ foreach port $::clock_tree_ports {
     continue
   }
   set root [[lindex $loads 0] getInst]
+  set leaves [tree_loads [tree_output_net $root]]
+  set two_level [expr { [llength $leaves] > 0 }]
+  foreach leaf $leaves {
+    if { ![tree_leaf_driver $leaf] } {
+      set two_level 0
+    }
+  }
+  if { $two_level } {
+    set sum_x 0
+    set sum_y 0
+    foreach leaf $leaves {
+      lassign [$leaf getLocation] x y
+      incr sum_x $x
+      incr sum_y $y
+    }
+    set step [[[lindex [$block getRows] 0] getSite] getWidth]
+    set mid_x [expr { $sum_x / [llength $leaves] }]
+    set mid_x [expr { [$core xMin] + (($mid_x - [$core xMin]) / $step) * $step }]
+    set row [row_at [expr { $sum_y / [llength $leaves] }]]
+    if { $row != "NULL" } {
+      $root setOrient [$row getOrient]
+      $root setLocation $mid_x [[$row getBBox] yMin]
+      puts "Root [$root getName] of $port drives [llength $leaves] leaf drivers, moved to their middle\
+        ([microns $mid_x], [microns [[$row getBBox] yMin]])"
+      continue
+    }
+  }
   set pin  [[lindex [[$block findBTerm $port] getBPins] 0] getBBox]
   set pin_x [expr { ([$pin xMin] + [$pin xMax]) / 2 }]
   set pin_y [expr { ([$pin yMin] + [$pin yMax]) / 2 }]
