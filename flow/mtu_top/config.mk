@@ -185,5 +185,5 @@ export SPARE_REACH_UM          = 30
 export SPARE_PLAN_REACH_UM     = 26
 export SPARE_TIE_CELL          = TIELOx1_ASAP7_75t_R
 export SPARE_TIE_FANOUT        = 16
-export SPARE_ISLANDS           = 45
+export SPARE_ISLANDS           = 44
 export SPARE_AREA_SHARE        = 0.02
