@@ -9,9 +9,8 @@ those that rest on the register files' typical-only models are estimates.
 Run signoff-6 is the whole sign-off of both levels with the release bars,
 made by ``make signoff`` on a clean checkout, from which release 1.0 is cut.
 Run signoff-9 is the same for the layouts with spare cells, from which
-release 1.1 is cut. An earlier run of the spare layouts (signoff-8) passed
-both levels, but its flat timing missed on the raw core reset, which the
-bound of section 3 now covers.
+release 1.1 is cut, and run signoff-12 for the layouts with the mended
+register bridge, from which release 1.2 is cut.
 
 1. Pins
 =======
@@ -78,23 +77,23 @@ the cluster's launch and the slice's capture see the same mean arrival.
 
 The insertion delay from the ``core_clk`` pin to the mean of each slice's
 registers is given below, from the flat timing of the two levels on the
-final netlists and parasitics of run signoff-9. Each figure is the mean over
+final netlists and parasitics of run signoff-12. Each figure is the mean over
 the slice's 17,808 registers of the clock arrival midway between early and
 late, with the grade's derates.
 
 =========  ===========  ===========  ===========  ===========
 Corner     Slice 0      Slice 1      Slice 2      Slice 3
 =========  ===========  ===========  ===========  ===========
-SS         507.7 ps     499.3 ps     507.7 ps     499.4 ps
-FF         322.3 ps     314.8 ps     322.3 ps     314.9 ps
+SS         505.6 ps     497.1 ps     505.6 ps     497.0 ps
+FF         321.1 ps     313.5 ps     321.1 ps     313.4 ps
 =========  ===========  ===========  ===========  ===========
 
-The four slices lie within 8.4 ps of each other at SS. A cluster clock
+The four slices lie within 8.6 ps of each other at SS. A cluster clock
 that arrives later than the slice's mean takes slack from the 405 ps input
 budget, and one that arrives earlier takes it from the hold margin of the
-intake flops. In the flat timing of run signoff-9 at SS the paths into
-every slice's pins kept at least +26.4 ps of setup and at least +44.4 ps of
-hold.
+intake flops. In the flat timing of run signoff-12 the worst setup path at
+SS ends inside slice 2, at ``u_classifier.c1_second_low[9]``, with +24.6 ps,
+and the worst hold at FF is +6.8 ps.
 
 The trace port is timed against the mean arrival at the top's trace
 registers, and the ring ports against the mean arrival at the top's ring
@@ -273,20 +272,20 @@ trace domains idle.
 9. Known limits
 ===============
 
-The figures of run signoff-9, the release run of release 1.1 with spare
-cells, are listed below. Both levels passed sign-off under the release bars
+The figures of run signoff-12, the release run of release 1.2, are listed
+below. Both levels passed sign-off under the release bars
 and every own check passed.
 
 ==================================  ===============================
 Figure                              Value
 ==================================  ===============================
-setup slack, func, SS               +19.4 ps (estimate)
-hold slack, func, FF                +10.1 ps
-setup slack, shift, SS              +137.0 ps
-static drop, VDD / VSS              1.33% / 0.76% (estimate)
-power on the workload at TT         696.7 mW (estimate)
-clock transition at TT              49.2 ps
-flat timing, func, SS               +26.4 ps setup, +15.8 ps hold
+setup slack, func, SS               +20.9 ps (estimate)
+hold slack, func, FF                +10.0 ps
+setup slack, shift, SS              +107.5 ps
+static drop, VDD / VSS              1.48% / 0.66% (estimate)
+power on the workload at TT         698.5 mW (estimate)
+clock transition at TT              38.8 ps
+flat timing, func, SS               +24.6 ps setup, +20.2 ps hold
 DRC                                 judged on 292 of 1,456 windows
 ==================================  ===============================
 

@@ -674,7 +674,7 @@ Within each group of four the orientations are MY, R0, MY and R0 from west to
 east, so that each pair faces its pins into a 21 um channel of rows, and the
 two pairs of a group stand back to back with a 3 um halo each. A group is
 therefore 4 x 8.36 + 2 x 21 + 6 = 81.44 um wide. The warp table ends 24 um
-west of the slice's middle (108.378 um) and the chunk queue starts 24 um east
+west of the slice's middle (108.486 um) and the chunk queue starts 24 um east
 of it, which leaves 48 um for the 38.7 um of link pins. Each position is
 rounded to the 54 nm site grid across and down to the 48 nm M4 grid, so the
 chunk queue's top edges lie 32 nm below the core's. The lower-left corners
@@ -683,14 +683,14 @@ are listed below.
 =====================  ======================  ===========  ==================
 Macro                  Master                  Orientation  Lower left (um)
 =====================  ======================  ===========  ==================
-warp table bank 0      ``fakeregfile_128x64``  MY           2.916, 74.400
-warp table bank 1      ``fakeregfile_128x64``  R0           32.292, 74.400
-warp table bank 2      ``fakeregfile_128x64``  MY           46.656, 74.400
-warp table bank 3      ``fakeregfile_128x64``  R0           76.032, 74.400
-chunk queue column 0   ``fakeregfile_64x64``   MY           132.354, 79.968
-chunk queue column 1   ``fakeregfile_64x64``   R0           161.730, 79.968
-chunk queue column 2   ``fakeregfile_64x64``   MY           176.094, 79.968
-chunk queue column 3   ``fakeregfile_64x64``   R0           205.470, 79.968
+warp table bank 0      ``fakeregfile_128x64``  MY           3.024, 74.400
+warp table bank 1      ``fakeregfile_128x64``  R0           32.400, 74.400
+warp table bank 2      ``fakeregfile_128x64``  MY           46.764, 74.400
+warp table bank 3      ``fakeregfile_128x64``  R0           76.140, 74.400
+chunk queue column 0   ``fakeregfile_64x64``   MY           132.462, 79.968
+chunk queue column 1   ``fakeregfile_64x64``   R0           161.838, 79.968
+chunk queue column 2   ``fakeregfile_64x64``   MY           176.202, 79.968
+chunk queue column 3   ``fakeregfile_64x64``   R0           205.578, 79.968
 =====================  ======================  ===========  ==================
 
 The slice's pins are placed by edge as listed below. Each edge's pins stand
@@ -700,7 +700,7 @@ turn.
 =====  =====  ===========  ==========  ==================================================
 Edge   Pins   Layers       Pitch (um)  Placement
 =====  =====  ===========  ==========  ==================================================
-south  1,582  M3, M5       0.1356      core width over the pins, from half a pitch in
+south  1,582  M3, M5       0.1358      core width over the pins, from half a pitch in
 north  269    M3, M5       0.144       ``core_clk`` at the middle of the edge, on M5
 west   174    M4           0.384       downward from 2 um below the core's top edge
 =====  =====  ===========  ==========  ==================================================
@@ -709,7 +709,7 @@ On the south edge the pins run from west to east by lane, each lane's
 ``obs_mask`` bit followed by its 48 address bits from bit 48i up, with
 ``obs_valid``, ``obs_warp`` and ``obs_op`` between lanes 15 and 16. The pins
 need at least 1,582 x 0.13 + 4 = 209.66 um, which the core's width of
-214.596 um exceeds. On the north edge they run from west to east as
+214.812 um exceeds. On the north edge they run from west to east as
 ``chunk_data`` bits 0 to 127, ``chunk_bits``, ``chunk_valid``, ``core_clk``,
 ``chunk_ready``, ``chunk_restart`` and ``chunk_data`` bits 128 to 255. On the
 west edge they run from north to south as ``ring_out_data`` bits 63 to 0,
@@ -746,10 +746,10 @@ drain-buffer column, MY              17.280      8.360
 channel between the columns          25.640      21.016      21
 drain-buffer column, R0              46.656      8.360
 gap to the slices                    55.016      10.216      10
-slices 0 and 2                       65.232      216.756
-channel between the slices           281.988     8.316       8
-slices 1 and 3                       290.304     216.756
-east channel                         507.060     8.316       8
+slices 0 and 2                       65.232      216.972
+channel between the slices           282.204     8.100       8
+slices 1 and 3                       290.304     216.972
+east channel                         507.276     8.100       8
 ===================================  ==========  ==========  ================
 
 The bands up the die, from south to north, are listed below.
@@ -766,10 +766,10 @@ north channel                        268.920     9.720       8
 
 Every gap between a slice and another slice or the die edge, other than the
 spine and the west column, is a plain channel. A plain channel must be at
-most 10 um wide and must hold no macro. There are eight (run signoff-5): the
+most 10 um wide and must hold no macro. There are eight (run signoff-12): the
 channel between the slices of each row and the east channel of each row at
-8.316 um, the two south channels at 8.640 um and the two north channels at
-9.720 um. The rounding to the grids makes them 0.3 to 1.7 um wider than their
+8.100 um, the two south channels at 8.640 um and the two north channels at
+9.720 um. The rounding to the grids makes them 0.1 to 1.7 um wider than their
 8 um settings. No placement blockage keeps standard cells out of them.
 
 The drain buffer's register files stand in two columns, the west one (the
@@ -871,8 +871,8 @@ files' typical-only power and is an estimate.
 ==========================================  ======================  ======  ==========
 Figure                                      Value                   Limit   Run
 ==========================================  ======================  ======  ==========
-slice, worst rail                           0.39%                   0.5%    signoff-9
-top, VDD and VSS                            1.33% and 0.76%         1.5%    signoff-9
+slice, worst rail                           0.37%                   0.5%    signoff-12
+top, VDD and VSS                            1.48% and 0.66%         1.5%    signoff-12
 top, at the slices' pins                    0.55% (3.2 to 3.9 mV)           ir-top-3
 top, at the drain buffer's register files   0.31% and 0.32%                 ir-top-3
 ==========================================  ======================  ======  ==========
@@ -896,7 +896,13 @@ through a buffer at the macro, or beside the nearest leaf buffer where that
 lies over 15 um away. After the tree, a tap whose registers' mean arrival
 lies more than 12.5 ps before the mean over all registers gets a buffer ahead
 of it, in at most two rounds, because the registers at the ports must lie
-within 37 ps of that mean. The port skew is 9.4 ps at SS (run signoff-9).
+within 37 ps of that mean. The intake's valid and drop registers, which take
+the OR of the 32 mask pins from the whole south edge, are clocked through a
+``BUFx2_ASAP7_75t_L`` of their own beside them. It moves their clock about
+35 ps later at SS, past the mean that the observation port's budget counts
+from, and the paths from them keep 37 ps of setup slack (run route-5). They
+are then the port registers farthest from the mean, and the port skew is
+21.0 ps at SS (run signoff-12).
 
 The top's clock pins are on M6 at the west edge. The core clock's trunk runs
 from a root beside its pin to the spine's west end and along the spine,
@@ -919,7 +925,9 @@ height, gated registers included. Each half drives two taps, one at the
 middle of each quarter of those registers, and a tap at the middle of the
 south or north four register files, whose read clocks each take a buffer at
 the macro. ``ring_clk`` is built by the tree builder from its pin at both
-levels, with the slices' ring clock pins among its sinks at the top.
+levels, with the slices' ring clock pins among its sinks at the top. In the
+slice the builder's root drives the leaf buffers itself, so the root stands
+at their middle and the wire from the pin to it is the ring clock's trunk.
 
 The trunks keep to two layers at each level, and at least 95% of each
 trunk's wire must lie on them. The trunk layers and the shares as built
@@ -939,7 +947,7 @@ The leaf buffers are ``BUFx12f_ASAP7_75t_L`` and the gate copies
 ``ICGx4_ASAP7_75t_L`` at both levels. The tree's buffers stand with their
 middles between an M5 strap of each rail, because the thin rails from a clock
 buffer to the nearest strap dropped the most supply in the slice. The clock
-slew at TT is 29.6 ps in the slice and 49.2 ps at the top (run signoff-9), and
+slew at TT is 30.1 ps in the slice and 38.8 ps at the top (run signoff-12), and
 no clock pin of either level exceeds 70 ps at SS in the flow's own report (run
 route-3).
 
@@ -995,31 +1003,29 @@ Figure                               mtu_slice       mtu_top
 Px by Py (um)                        42 by 24        58 by 20
 Offset from the core's corner (um)   31.5, 0         0, 15
 Farthest point on open rows (um)     22.5            24.5
-Islands                              30              46
+Islands                              30              44
 Islands on grid sites                15              18
-Islands pulled onto the core's edge  10              10
-Islands moved out of a block         5               18
-Farthest gate at global placement    23.5 um         24.5 um
-Farthest gate in the final layout    23.3 um         25.1 um
-Spares and tie cells                 510 and 90      552 and 92
-Spare area (um2)                     72.6            84.5
-Other standard cells (um2)           13,114          5,416
-Share                                0.55%           1.56%
+Islands pulled onto the core's edge  10              9
+Islands moved out of a block         5               17
+Farthest gate at global placement    23.7 um         24.5 um
+Farthest gate in the final layout    23.9 um         24.6 um
+Spares and tie cells                 510 and 90      528 and 88
+Spare area (um2)                     72.6            80.8
+Other standard cells (um2)           13,106          5,422
+Share                                0.55%           1.49%
 ===================================  ==============  ==============
 
-The top's islands stand 18 in the west column, 22 in the spine and 6 in the
-channel north of slice 2. It has 46 islands for two fifths of the slice's
+The top's islands stand 17 in the west column, 22 in the spine and 5 in the
+channel north of slice 2. It has 44 islands for two fifths of the slice's
 cell area, because its logic is spread along the 449 um spine and the 65 um
 west column, so its islands hold 12 spares to stay within 2%. The slice's
-mix over those islands would take 2.06%, and 2.19% over the 49 islands that
+mix over those islands would take 1.96%, and 2.19% over the 49 islands that
 an earlier placement gave, which leaves no room for a change in placement.
-The slice's figures are those of layout run spares-2 and the top's those of
-run signoff-9, from the spare stage's report and from the floorplan check of
-the final layouts. The island count depends on where global placement puts
-the logic, so a change ahead of placement can change it, and the floorplan
-check then fails until this plan is brought up to date. The top had 45
-islands in run signoff-8, before the bound on the raw resets at the slices'
-pins moved its placement.
+The figures are those of run signoff-12, from the spare stage's report and
+from the floorplan check of the final layouts. The island count depends on
+where global placement puts the logic, so a change ahead of placement can
+change it, and the floorplan check then fails until this plan is brought up
+to date.
 
 Every spare input is tied low through ``TIELOx1_ASAP7_75t_R`` cells, at most
 16 inputs to a tie cell, and every spare output is left open. The spares
@@ -1045,8 +1051,8 @@ at SS. Uncertainty is 3% of the period for setup and 10 ps for hold in every
 mode. Maximum transition is 70 ps on clock nets and 160 ps on data nets at
 every corner.
 
-At most 32% of the instances of each level are SLVT cells. As built, 3.2% of
-the slice's and 4.4% of the top's are (run signoff-9).
+At most 32% of the instances of each level are SLVT cells. As built, 4.0% of
+the slice's and 5.9% of the top's are (run signoff-12).
 
 Long paths are cut in the RTL, not by exceptions. Every crossing and every
 raw reset input has a ``set_max_delay`` of 0.74 ns with its hold check
@@ -1060,37 +1066,35 @@ insertion delay, which a bound that ignores clock latency must not count.
 Each allowance is the largest rising-edge insertion delay of that clock in
 the slice's slow view, plus the slow corner's late derate of 10% on the
 slice's own path and setup, which the view gives at nominal delay, rounded
-up to 20 ps. With the view of run signoff-9 that is 300.2 + 12.8 ps for
-``core_clk`` (320 ps allowed) and 167.0 + 12.7 ps for ``ring_clk`` (180 ps
+up to 20 ps. With the view of run signoff-12 that is 303.6 + 13.7 ps for
+``core_clk`` (320 ps allowed) and 111.8 + 12.0 ps for ``ring_clk`` (180 ps
 allowed). The check ``reset-bounds`` holds the allowances to the view, and
 flat timing holds the whole path from the unit's pin to each synchronizer
 to 0.74 ns.
 
 The sign-off slacks of each level are listed below, in ps, from run
-signoff-9, the release run of release 1.1. The figures rest on the register
+signoff-12, the release run of release 1.2. The figures rest on the register
 files' typical-only models and are estimates.
 
 =============================  ==========================  ==========================
 Figure                         mtu_slice                   mtu_top
 =============================  ==========================  ==========================
-setup, func, SS / TT / FF      +10.3 / +90.0 / +118.9      +19.4 / +122.4 / +162.9
-hold, func, SS / TT / FF       +7.7 / +9.9 / +4.8          +20.1 / +21.3 / +10.1
-setup, shift, SS               +201.4                      +137.0
+setup, func, SS / TT / FF      +1.8 / +90.9 / +116.6       +20.9 / +129.2 / +163.3
+hold, func, SS / TT / FF       +4.9 / +10.8 / +6.8         +10.7 / +17.9 / +10.0
+setup, shift, SS               +133.7                      +107.5
 =============================  ==========================  ==========================
 
 The flat timing of the top, with the slices' netlists and parasitics, is
-listed below in ps (run signoff-9). It rests on the same models and is an
-estimate. In run signoff-8, before the bound at the slices' pins, the raw
-reset ``core_rst_n`` into slice 3's reset synchronizer missed by 20.2 ps at
-SS.
+listed below in ps (run signoff-12). It rests on the same models and is an
+estimate.
 
 ==========  ======  ==========  =========
 Mode        Corner  Setup       Hold
 ==========  ======  ==========  =========
-func        SS      +26.4       +15.8
-func        FF      +161.9      +7.0
-shift       SS      +137.0      +15.8
-shift       FF      +436.3      +7.0
+func        SS      +24.6       +20.2
+func        FF      +162.7      +6.8
+shift       SS      +107.1      +20.2
+shift       FF      +435.6      +6.8
 ==========  ======  ==========  =========
 
 12. Sizes
@@ -1112,23 +1116,22 @@ The size of each level as built is listed below.
 =================================  ==========================  ==================================
 Figure                             mtu_slice                   mtu_top
 =================================  ==========================  ==================================
-cells after synthesis              62,375 (run signoff-9)      18,793, slices not counted
-                                                               (run signoff-9)
-instances after placement          79,017 (run signoff-9)      41,268, slices not counted
-                                                               (run signoff-9)
-placed cells at sign-off           83,298 (run signoff-9),     44,117, slices not counted, 644
-                                   600 spare and tie cells     spare and tie cells (run signoff-9)
-utilization at sign-off            66.9% (run signoff-9)       72.2% (run signoff-9)
+cells after synthesis              63,077 (run signoff-12)     18,704, slices not counted
+                                                               (run signoff-12)
+instances after placement          79,657 (run signoff-12)     41,034, slices not counted
+                                                               (run signoff-12)
+placed cells at sign-off           83,178 (run signoff-12),    44,352, slices not counted, 616
+                                   600 spare and tie cells     spare and tie cells (run signoff-12)
+utilization at sign-off            66.8% (run signoff-12)       72.3% (run signoff-12)
 =================================  ==========================  ==================================
 
-The outline of each level is listed below, from runs signoff-4 and
-signoff-5. The die
+The outline of each level is listed below, from run signoff-12. The die
 keeps a margin of 1.08 um around the core on every side.
 
 ==========  ====================  ====================  =============  =============
 Level       Die (um)              Core (um)             Die (um2)      Goal (um2)
 ==========  ====================  ====================  =============  =============
-mtu_slice   216.756 x 109.080     214.596 x 106.920     23,644         at most 23,700
+mtu_slice   216.972 x 109.080     214.812 x 106.920     23,667         at most 23,700
 mtu_top     515.376 x 278.640     513.216 x 276.480     143,604        at most 143,700
 ==========  ====================  ====================  =============  =============
 
@@ -1137,27 +1140,26 @@ The slice's core is sized at the floorplan for a starting utilization of
 an estimate of the taps, divided by 0.58. Its width is the square root of
 twice that area, rounded to the 54 nm site, and its height is the nearest
 count of 0.27 um rows that is 4 modulo 8, which keeps the M4 pins of the
-mirrored slices on the top's M4 tracks. That gives 3,974 sites by 396 rows,
+mirrored slices on the top's M4 tracks. That gives 3,978 sites by 396 rows,
 with the height 0.498 of the width. The starting utilization was measured at
-0.5832 against a target of 0.58 +- 0.01 (run signoff-5). The top's outline
+0.5840 against a target of 0.58 +- 0.01 (run signoff-12). The top's outline
 follows from the slices and the channels as in section 10.2, and its
 utilization is a result.
 
 The power of each level on the workload at TT is listed below (run
-signoff-4; run signoff-9 gave 149.2 mW for the slice and 696.7 mW for the
-top). It rests on the register files' typical-only models and is an
+signoff-12). It rests on the register files' typical-only models and is an
 estimate.
 
 ==========  ==========  ==============================================
 Level       Power (mW)  Of which
 ==========  ==========  ==============================================
-mtu_slice   149.0       87.3 in the eight register files
-mtu_top     695.8       149.0 in each slice, 99.8 in the top's own cells
+mtu_slice   149.5       87.3 in the eight register files
+mtu_top     698.5       149.5 in each slice, 100.6 in the top's own cells
                         and the drain buffer
 ==========  ==========  ==============================================
 
-The RTL is frozen at the commit that split the root's shifter and gave the
-top's units a core reset register each (4347cba). A later change of the RTL
+The RTL is frozen at the commit that makes the ring bridge's access once for
+each request (b43c01b). A later change of the RTL
 needs a reason from a report, a review or a failing test.
 
 13. Verification

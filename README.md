@@ -10,60 +10,63 @@ register-file macros. The specification is `doc/specification.rst`.
 
 <img src="doc/images/mtu_top.png" width="480" alt="Routed mtu_top with its four slices">
 
-**Status: release 1.1 is the current release, signed off at both levels
-with spare cells.** `make signoff SIGNOFF_FLAGS=--release`, run as one
-command on a clean checkout of commit dc0898f with an empty build folder
-and an empty home, alone on its machine (run signoff-9), ended SIGNOFF PASS
-under the release bars for the slice and for the top, with the record check
-of each level within its bounds, and every own check passed. `make handoff`
-then wrote the hand-off views in the same checkout. Both levels carry
-islands of spare cells for metal-only fixes (30 in the slice, 46 at the
-top), as the specification gives in section 10.5. `runs/release_1_1.rst`
-records the release. The RTL is frozen at commit 4347cba.
+**Status: release 1.2 is the current release, signed off at both levels.**
+It mends the configuration ring's register bridge, whose read data could
+change while the ring side took it when the target domain alone was reset
+for two or three cycles. `make signoff SIGNOFF_FLAGS=--release`, run as one
+command on a clean checkout of commit 94229e9 with an empty build folder
+and an empty home (run signoff-12), ended SIGNOFF PASS under the release
+bars for the slice and for the top, with the record check of each level
+within its bounds, and every own check passed. `runs/release_1_2.rst`
+records the release. Both levels carry islands of spare cells for
+metal-only fixes (30 in the slice, 44 at the top), as the specification
+gives in section 10.5. The RTL is frozen at commit b43c01b.
 
-Release 1.1 is commit dc0898f. Release 1.0 is commit 89a5c62, whose layouts
+Release 1.2 is commit 94229e9. Release 1.1 is commit dc0898f, recorded in
+`runs/release_1_1.rst`, and release 1.0 is commit 89a5c62, whose layouts
 are those of commit fe09cec, recorded in `runs/release_1_0.rst`. Each is
 built again as released by checking out its commit and running `make
 signoff SIGNOFF_FLAGS=--release`. The table below gives the figures of run
-signoff-9.
+signoff-12.
 
 ## Targets and results
 
 The table gives each target of the requirements against the figure
 measured, and the run that gave it. Runs are recorded in `runs/`, and the
-release run with spare cells (run signoff-9) is recorded in
-`runs/release_1_1.rst`, with excerpts of its reports and the worst paths. Figures that rest on
+release run (run signoff-12) is recorded in
+`runs/release_1_2.rst`, with excerpts of its reports and the worst paths. Figures that rest on
 the register files' typical-only timing and power views are estimates.
 
 | Target | Limit | mtu_slice | mtu_top | Run |
 |---|---|---|---|---|
-| Core clock, setup at SS, 0.63 V, 100 C | 740.7 ps | +10.3 ps slack (estimate) | +19.4 ps slack (estimate) | signoff-9 |
-| Hold at every corner | 10 ps uncertainty | +4.8 ps slack (FF) | +10.1 ps slack (FF) | signoff-9 |
-| Shift mode, 100 MHz | 10 ns | +201.4 ps setup, +4.8 ps hold | +137.0 ps setup, +10.1 ps hold | signoff-9 |
-| Ring clock | 5000 ps | met | met | signoff-9 |
-| Trace clock | 1000 ps | n/a | met | signoff-9 |
-| Flat timing across the levels | no negative slack | n/a | +26.4 ps setup and +15.8 ps hold at SS, +7.0 ps hold at FF | flat-timing on signoff-9 |
+| Core clock, setup at SS, 0.63 V, 100 C | 740.7 ps | +1.8 ps slack (estimate) | +20.9 ps slack (estimate) | signoff-12 |
+| Hold at every corner | 10 ps uncertainty | +4.9 ps slack (SS) | +10.0 ps slack (FF) | signoff-12 |
+| Shift mode, 100 MHz | 10 ns | +133.7 ps setup, +4.9 ps hold | +107.5 ps setup, +10.0 ps hold | signoff-12 |
+| Ring clock | 5000 ps | met | met | signoff-12 |
+| Trace clock | 1000 ps | n/a | met | signoff-12 |
+| Flat timing across the levels | no negative slack | n/a | +24.6 ps setup and +20.2 ps hold at SS, +6.8 ps hold at FF | flat-timing on signoff-12 |
 | Placed timing within about 5% of the period | -37 ps at SS | -0.6 ps | +55.9 ps | route-2, place-top-3 |
-| Lanes classified per cycle | 16 to 32 | 16 | 16 | signoff-9 |
-| Slice instances | about 68,000 | 83,298 placed cells, 600 of them spare and tie cells | n/a | signoff-9 |
-| Die area goal | 23,700 / 143,700 um2 | 23,644 um2 | 143,604 um2 | signoff-9 |
-| Starting utilization | 58% | 58.3% | n/a (outline set by the slices) | utilization on signoff-9's layouts |
-| SLVT share | at most 32% | 3.2% | 4.4% | vt-share on signoff-9's layouts |
-| Clock transition | 70 ps | 29.6 ps at TT | 49.2 ps at TT | signoff-9 |
-| Data transition | 160 ps | within 160 ps at every corner | within 160 ps at every corner | signoff-9 |
-| Port skew at the slice's registers | 5% of the period | 9.4 ps at SS | n/a | signoff-9 |
-| Clock trunk on M5-M6 (slice), M6-M7 (top) | at least 95% | 98.7% core, 95.7% ring | 97.9% core, 99.7% trace, 99.4% ring | trunk reports on signoff-9's layouts |
-| Static IR drop, slice / top share | 0.5% / 1.5% | 0.39% (estimate) | 1.33% on VDD, 0.76% on VSS (estimate) | signoff-9 |
-| Top plain channels | at most 10 um | n/a | 8.3 to 9.7 um | channels on signoff-9's layouts |
-| DRC, LVS, routing | clean | clean | clean (DRC on 292 of 1,456 windows, as the check draws them) | signoff-9 |
-| Power on the workload | none | 149.2 mW at TT (estimate) | 696.7 mW at TT in all, 149.2 mW of it in each slice (estimate) | signoff-9 |
-| Spare cells | within 30 um of every register and gate, at most 2% of the cells' area | 30 islands, 23.3 um, 0.55% | 46 islands, 25.1 um, 1.56% | floorplan check on signoff-9's layouts |
-| Coverage, lines and branches | 90% | 99.6%, 99.5% | 99.7%, 99.4% | signoff-9 |
+| Lanes classified per cycle | 16 to 32 | 16 | 16 | signoff-12 |
+| Slice instances | about 68,000 | 83,178 placed cells, 600 of them spare and tie cells | n/a | signoff-12 |
+| Die area goal | 23,700 / 143,700 um2 | 23,667 um2 | 143,604 um2 | signoff-12 |
+| Starting utilization | 58% | 58.4% | n/a (outline set by the slices) | utilization on signoff-12's layouts |
+| SLVT share | at most 32% | 4.0% | 5.9% | vt-share on signoff-12's layouts |
+| Clock transition | 70 ps | 30.1 ps at TT | 38.8 ps at TT | signoff-12 |
+| Data transition | 160 ps | within 160 ps at every corner | within 160 ps at every corner | signoff-12 |
+| Port skew at the slice's registers | 5% of the period | 21.0 ps at SS | n/a | signoff-12 |
+| Clock trunk on M5-M6 (slice), M6-M7 (top) | at least 95% | 98.6% core, 98.9% ring | 98.5% core, 99.4% trace, 99.5% ring | trunk reports on signoff-12's layouts |
+| Static IR drop, slice / top share | 0.5% / 1.5% | 0.37% (estimate) | 1.48% on VDD, 0.66% on VSS (estimate) | signoff-12 |
+| Top plain channels | at most 10 um | n/a | 8.1 to 9.7 um | channels on signoff-12's layouts |
+| DRC, LVS, routing | clean | clean | clean (DRC on 292 of 1,456 windows, as the check draws them) | signoff-12 |
+| Power on the workload | none | 149.5 mW at TT (estimate) | 698.5 mW at TT in all, 149.5 mW of it in each slice (estimate) | signoff-12 |
+| Spare cells | within 30 um of every register and gate, at most 2% of the cells' area | 30 islands, 23.9 um, 0.55% | 44 islands, 24.6 um, 1.49% | floorplan check on signoff-12's layouts |
+| Coverage, lines and branches | 90% | 99.6%, 99.5% | 99.7%, 99.4% | signoff-12 |
 
-In run signoff-9 the top's drop leaves 0.17% of its share. Its worst point
-is a clock buffer between the two columns of register files, which the mesh
-feeds, while each slice drops 0.55% and each register file 0.31% through
-the via stacks under their pins (run ir-top-3).
+In run signoff-12 the top's drop leaves 0.02% of its share. Its worst point
+is a clock buffer of the drain buffer's macro clocks between the two columns
+of register files, which the mesh feeds, while each slice drops 0.55% and
+each register file 0.31% through the via stacks under their pins (run
+ir-top-3).
 
 ## Use
 
@@ -81,7 +84,7 @@ floorplans to the floorplan targets, runs the whole sign-off of both levels,
 the slice first, and then the project's own checks, the flat timing of the
 two levels from their final netlists and parasitics, and the trunk reports.
 `make signoff SIGNOFF_FLAGS=--release` holds both whole runs to the release
-bars, as run signoff-9 did, and `make handoff` writes the hand-off views
+bars, as run signoff-12 did, and `make handoff` writes the hand-off views
 listed below.
 
 `make ci` runs its steps in three lanes side by side: the checks that read
