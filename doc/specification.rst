@@ -299,15 +299,17 @@ covers a reset of one cycle that the other side never samples.
 When the core side answers a request from the trace side, it restarts the
 slices and the tree (section 5.5). The trace side raises its request two
 trace edges after the first one at which ``trace_rst_n`` is low, however long
-the reset lasts. The core side raises ``chunk_restart`` within four core
-cycles of that edge and counts the restart in ``restarts`` one cycle later,
-so at the rated clocks a trace reset held for seven trace cycles or more
-starts the restart, and counts it, before ``trace_rst_n`` rises. A flush
-caused by the core reset never withdraws a word that the AXI4-Stream port
-already presents, and words that were completely written before a core reset
-may still leave ahead of the word with the restart flag. The write pointer's
-synchronized copy keeps its value until the trace side has stopped reading,
-so that the trace side never reads a slot that the flush has emptied.
+the reset lasts. A core side that is out of reset raises ``chunk_restart``
+within four core cycles of that edge and counts the restart in ``restarts``
+one cycle later, so at the rated clocks a trace reset held for seven trace
+cycles or more starts the restart, and counts it, before ``trace_rst_n``
+rises. A core side in reset answers the request after its reset (section
+5.5). A flush caused by the core reset never withdraws a word that the
+AXI4-Stream port already presents, and words that were completely written
+before a core reset may still leave ahead of the word with the restart
+flag. The write pointer's synchronized copy keeps its value until the
+trace side has stopped reading, so that the trace side never reads a slot
+that the flush has emptied.
 
 5.3 Paced drain
 ---------------
@@ -341,27 +343,43 @@ are empty and the flush handshake has completed. The first word that the root
 then writes has the restart flag, and so does the first word after a core
 reset.
 
-At the rated clocks the restart that a trace reset causes loses no record of
-an instruction sampled on the ninth core edge or later after the reset ends,
-which is at the first trace edge at which ``trace_rst_n`` is high. The
-shortest reset is the worst case. The trace side then raises its request at
-that edge, the core side answers within three core cycles, and the trace side
-drops its request once the answer has passed its synchronizer, at most five
-trace cycles after the edge. The core side's synchronizer passes the fall at
-the second core edge after it, and its answer register, the restart register,
-the chunk link register and the slice's restart register clear at the four
-edges that follow, while a record reaches D1 four cycles after its
-instruction is sampled (section 4.5). The last record that can be lost is
-therefore that of the instruction sampled at the first core edge after the
-request falls, at most 5 x 1000 + 740.7 ps, or 7.75 core cycles, after the
-reset ends, which is the eighth core edge at the latest.
+The figures below hold at the rated clocks. A trace reset counts from the
+first trace edge at which ``trace_rst_n`` is high, and a core reset from the
+rise of ``core_rst_n``.
 
-A core reset that ends while the trace side requests a flush, as at
-power-up, is answered with a restart at the fourth core edge after
-``core_rst_n`` rises. The trace side drops its request within three trace
-cycles of the answer, and the same steps lose no record of an instruction
-sampled from the tenth core edge after the rise. A core reset alone causes no
-restart, so the record of every instruction taken after it is delivered.
+- A trace reset while the core domain is out of reset loses no record of an
+  instruction sampled on the ninth core edge or later after the reset ends.
+  The shortest reset is the worst case: the trace side's request falls at
+  most five trace cycles after the reset ends, and the last record lost is
+  that of the instruction sampled at the first core edge after the fall,
+  which is the eighth core edge at the latest.
+- A core reset that ends after a trace reset inside it has ended, as at
+  power-up with ``core_rst_n`` released last, is answered with a restart at
+  the fourth core edge after ``core_rst_n`` rises. No record is lost of an
+  instruction sampled from the tenth core edge after the rise.
+- When ``core_rst_n`` rises before the trace reset ends, as at power-up with
+  ``trace_rst_n`` released last, the core side leaves its reset with its own
+  flush request raised, and the trace side, held in reset, answers it only
+  when its reset has ended. The restart ends when that second handshake has
+  completed. If ``core_rst_n`` fell at least four core cycles before the
+  trace reset ends, the trace side answers at the second trace edge after
+  the end, the core side drops its request at the third core edge after
+  that, and the trace side drops its answer at the third trace edge after
+  that, at most 7 x 1000 ps after the end. The core side's synchronizer,
+  the restart register, the chunk link register and the slice's restart
+  register clear at the five core edges after the fall, while a record
+  reaches D1 four cycles after its instruction is sampled (section 4.5), so
+  the last record lost is that of the instruction sampled at the last core
+  edge before the fall, at most 9.45 core cycles after the end, which is
+  the tenth core edge at the latest. No record is then lost of an
+  instruction sampled on the eleventh core edge or later after the trace
+  reset ends. If ``core_rst_n`` fell later, the trace side can answer up to
+  two trace cycles later, its answer falls at most 9 x 1000 ps, or 12.15
+  core cycles, after the end, and no record is lost of an instruction
+  sampled on the fourteenth core edge or later.
+
+A core reset alone causes no restart, so the record of every instruction
+taken after it is delivered.
 
 On a restart flag the decoder drops any partial record of every slice and
 every per-warp base and stride. Records that were admitted and then discarded
@@ -431,20 +449,29 @@ request withdrawn by a reset can still draw an acknowledge of up to four
 target cycles. Unused bits of a register read as 0 and ignore
 writes. Counters are 32 bits wide and wrap.
 
-A node answers a request within 6 ring cycles of taking it, and with status 1
-within 3, while the core and trace clocks run at least five times as fast as
-the ring clock, passing flits aside. The cycles are counted as for a passing
-flit, which takes one, from the edge at which the node takes the request to
-the edge at which the next node can take the response. The bridge raises its
-request at the edge after the take, and the target side acknowledges within
-three target cycles, which is before the next ring edge. The ring side
-samples the acknowledge there, and its second synchronizer flop, the hold and
-the node's output register bring the response to the next node four edges
-later. The hold takes a status 1 answer at the edge after the take. A reset
-of the target domain that begins during the access can delay the answer by
-one ring cycle. At the top a request for a slice's register also travels the
-hub's local loop, so the unit answers at its ring ports in 6 ring cycles for
-the hub's registers and 13 for a slice's, or 3 and 10 with status 1.
+A node answers a request within 6 ring cycles of taking it, or 7 where a
+reset of the target domain holds the access back, and within 3, with status
+1, if the target domain's reset, synchronized into the ring domain, is
+active in the ring cycle after the take. These figures hold while the core
+and trace clocks run at least five times as fast as the ring clock, passing
+flits aside. The cycles are counted as for a passing flit, which takes one,
+from the edge at which the node takes the request to the edge at which the
+next node can take the response. The bridge raises its request at the edge
+after the take, and the target side acknowledges within three target
+cycles, which is before the next ring edge. The ring side samples the
+acknowledge there, and its second synchronizer flop, the hold and the node's
+output register bring the response to the next node four edges later. An
+answer with status 1 to a reset that the ring side sees only after the take
+takes the same way through the hold and the output register. A reset of the
+target domain that holds the access back past the second ring edge after
+the take, so that the ring side samples the acknowledge only at the third,
+delays the answer, of either status, by one ring cycle. At the top a
+request for a slice's register also travels the hub's local loop, so the
+unit answers at its ring ports in 6 ring cycles for the hub's registers and
+13 for a slice's, or 7 and 14 where a reset holds the access back, and in 3
+and 10, with status 1, if the target domain's reset is active in the ring
+domain of the node that takes the request in the ring cycle after the
+take.
 
 The slice's registers are listed below.
 
