@@ -11,9 +11,7 @@ register-file macros. The specification is `doc/specification.rst`.
 <img src="doc/images/mtu_top.png" width="480" alt="Routed mtu_top with its four slices">
 
 **Status: release 1.2 is the current release, signed off at both levels.**
-It mends the configuration ring's register bridge, whose read data could
-change while the ring side took it when the target domain alone was reset
-for two or three cycles. `make signoff SIGNOFF_FLAGS=--release`, run as one
+`make signoff SIGNOFF_FLAGS=--release`, run as one
 command on a clean checkout of commit 94229e9 with an empty build folder
 and an empty home (run signoff-12), ended SIGNOFF PASS under the release
 bars for the slice and for the top, with the record check of each level
